@@ -22,22 +22,22 @@ other count follows from it.
    :header-rows: 1
 
    * - Name
-     - Value at L = 12
+     - Value at L = 14
      - Definition
    * - L (lanes)
-     - 12
+     - 14
      - rows computed at once in each partition, 6 to 14
    * - G (row groups)
-     - 43
+     - 37
      - ceil(512 / L)
    * - last group rows
      - 8
      - 512 - (G - 1) L
    * - P (product beats)
-     - 22,016
+     - 18,944
      - 512 G
    * - latency bound
-     - 22,080 cycles
+     - 19,008 cycles
      - 512 G + 64
 
 The CONFIG register reports L and G.

@@ -8,7 +8,9 @@ TAP and the BIST control. It places eight copies of one hardened partition,
 multiply-accumulate lanes. The ports and registers are specified in the interface
 specification. This document covers the microarchitecture, clocking, floorplan and budgets.
 
-The package ``mvm_pkg`` holds every size. L (``LANES``) is 12.
+The package ``mvm_pkg`` holds every size. L (``LANES``) is 14, the largest of the accepted
+range, because the first synthesis gave fewer cells than the estimate at every L (see the run
+records).
 
 Data flow
 ---------
@@ -219,18 +221,19 @@ For a step at the partition port in cycle c:
 Lane j of a partition multiplies slot j of the slice by the vector element of the column. The
 vector element comes from a 64-bit word that the lanes read from the command memory (first
 product) or the slope memory (second product) at every column with k mod 4 = 0 and hold for
-four columns. At L = 12 the fourth SRAM of each bank carries no data and stays disabled.
+four columns. At L = 14 all four SRAMs of a bank carry data, and slots 14 and 15 of the fourth
+are written but never read. Below L = 13 the fourth SRAM stays disabled.
 
 Slope memory
 ------------
 
 The slope memory has one port and three users, served in this order: lane reads, dA writes,
-slope read-modify-writes. Lane reads take one cycle in four at most. The dA values of a row
-group are written as whole words, and a word that the group shares with its neighbour (L not a
-multiple of 4) is read, merged and written. A slope beat covers two words; its read-modify-write
+slope read-modify-writes. Lane reads take one cycle in four at most. A slope beat covers two words; its read-modify-write
 reads both, adds the slopes to dA with saturation and writes both back. Its rows are never in a
 word that a later dA write touches, because a beat is only sent once the group holding its last
-row is written. Every SRAM enable is 0 on every cycle without an access.
+row is written. lane_drain packs dA values in row order into a word register that carries across
+row groups and writes each word once, when its fourth value arrives, so a word that two groups
+share needs no read-modify-write. Every SRAM enable is 0 on every cycle without an access.
 
 Reduction
 ---------

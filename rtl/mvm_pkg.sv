@@ -1,7 +1,7 @@
 package mvm_pkg;
 
   // lanes per partition, 6 to 14
-  localparam int LANES = 12;
+  localparam int LANES = 14;
 
   localparam int PARTITIONS = 8;
   localparam int ROWS = 512;
