@@ -263,7 +263,7 @@ A frame passes through these steps in normal operation.
    is complete (or no frame has started since the core reset), the core is not held for BIST,
    and applied_valid is 1. At the boundary the block copies CTRL.two_sensor, CTRL.pol_shift and
    CTRL.cmd_shift. The copies hold for the whole frame and are visible in ACTIVE.
-2. From the boundary on, applied_ready is 1 until the frame's 128 applied beats have been
+2. From the cycle after the boundary, applied_ready is 1 until the frame's 128 applied beats have been
    accepted, and stream_ready is 1 while the block has room for stream beats.
 3. The first product (D a) starts when all 128 applied beats and the first 256 D beats have
    been accepted. It takes at least P cycles.

@@ -144,6 +144,10 @@ the top. Every other input is registered on entry.
      - 16
      - scan chain ends, tied until the chains are stitched
 
+At the top every signal to a partition passes a decision or port register and two forwarding
+stages (``FORWARD_DEPTH`` = 3), and every signal back passes two stages (``RETURN_DEPTH`` = 2).
+The south row's stages stand in the band and the north row's in the channels.
+
 Rules that both levels rely on:
 
 - Equal depth. A mat beat, a vector beat and a control step that the top decides in the same

@@ -173,7 +173,7 @@ module lane_drain
   assign active = drain_busy || psum_valid || round_valid || shift_valid || saturate_valid
                   || pack_valid || da_request;
 
-  assert property (@(posedge clk) disable iff (ctl_reset)
+  assert property (@(posedge clk) disable iff (ctl_reset !== 1'b0)
                    !(pack_valid && pack_row[1:0] == 2'd3 && da_request && !da_grant));
 
 endmodule

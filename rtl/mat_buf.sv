@@ -110,13 +110,13 @@ module mat_buf
                                         : read_data[0][lane/4][16*(lane%4) +: 16];
   end
 
-  assert property (@(posedge core_clk) disable iff (ctl_reset)
+  assert property (@(posedge core_clk) disable iff (ctl_reset !== 1'b0)
                    !(bank_write_here[0] && bank_read_here[0]));
 
-  assert property (@(posedge core_clk) disable iff (ctl_reset)
+  assert property (@(posedge core_clk) disable iff (ctl_reset !== 1'b0)
                    !(bank_write_here[1] && bank_read_here[1]));
 
-  assert property (@(posedge core_clk) disable iff (ctl_reset)
+  assert property (@(posedge core_clk) disable iff (ctl_reset !== 1'b0)
                    !(bist_select && active));
 
 endmodule

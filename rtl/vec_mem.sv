@@ -261,17 +261,17 @@ module vec_mem (
   assign active = command_enable || slope_enable || update_busy || da_request
                   || low_read_arriving || high_read_arriving;
 
-  assert property (@(posedge core_clk) disable iff (ctl_reset)
+  assert property (@(posedge core_clk) disable iff (ctl_reset !== 1'b0)
                    !(applied_write && command_read));
 
-  assert property (@(posedge core_clk) disable iff (ctl_reset)
+  assert property (@(posedge core_clk) disable iff (ctl_reset !== 1'b0)
                    !(lane_read && da_grant) && !(lane_read && update_grant)
                    && !(da_grant && update_grant));
 
-  assert property (@(posedge core_clk) disable iff (ctl_reset)
+  assert property (@(posedge core_clk) disable iff (ctl_reset !== 1'b0)
                    !(slope_beat && update_busy));
 
-  assert property (@(posedge core_clk) disable iff (ctl_reset)
+  assert property (@(posedge core_clk) disable iff (ctl_reset !== 1'b0)
                    !(bist_select && (command_enable || slope_enable)));
 
 endmodule
