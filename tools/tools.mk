@@ -1,0 +1,15 @@
+# synthesis by gatesyn, place and route by laypnr, pictures by openroad
+SYNTH_TOOL   ?= gatesyn
+PNR_TOOL     ?= laypnr
+IMAGE_TOOL   ?= openroad
+
+THREADS      ?= 8
+SYNTH_EFFORT ?= high
+
+# a stage's command, run from the repository root with its settings in the environment
+SYNTH_RUN     = $(SYNTH_TOOL) tools/synth.tcl
+PNR_RUN       = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+IMAGE_RUN     = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -no_splash -gui -exit
+
+# versions go into every stage's input hash
+TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) -version)
