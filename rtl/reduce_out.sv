@@ -169,8 +169,13 @@ module reduce_out
   end
 
   always_ff @(posedge reduce_clk) begin
-    if (valid_shifted_q && index_q[1:0] != 2'd3) begin
-      pack_q[16*index_q[1:0] +: 16] <= command;
+    if (valid_shifted_q) begin
+      case (index_q[1:0])
+        2'd0: pack_q[15:0] <= command;
+        2'd1: pack_q[31:16] <= command;
+        2'd2: pack_q[47:32] <= command;
+        default: ;
+      endcase
     end
   end
 

@@ -142,9 +142,11 @@ module tap_ctrl
     end
   end
 
-  // falling-edge tdo
-  always_ff @(negedge tck) begin
-    if (state_q == SHIFT_IR) begin
+  // falling-edge tdo, cleared by trst_n so that it is 0 before the first tck edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_q <= 1'b0;
+    end else if (state_q == SHIFT_IR) begin
       tdo_q <= instruction_shift_q[0];
     end else if (state_q == SHIFT_DR) begin
       tdo_q <= data_shift_q[0];
@@ -153,7 +155,7 @@ module tap_ctrl
     end
   end
 
-  assign tdo = tdo_q & trst_n;
+  assign tdo = tdo_q;
 
   assign bist_request = bist_request_q;
 
