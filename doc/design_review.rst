@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, by working concrete
+cases through it. Each row gives the failing case, its severity, the fix now in the design or
+the reason for none, and the testbench run, assertion or flow run that covers it. Runs are
+named as the testbench names them (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With single-port SRAMs and both sides at one beat a cycle, a stream lead of 257 beats
+       writes the bank that the lanes still read, and 255 reads a bank still being written. Only
+       the north row's slices were padded, so one row collided 86 times a product.
+     - serious
+     - Slices and lockstep control reach every partition's SRAMs with equal depth. One central
+       bank occupancy count lets the lanes enter a bank only after its 256th beat and the
+       stream only after the lanes have left it.
+     - assertions in mat_buf and frame_seq, live in every run; workload at zero stall cycles
+   * - DR-2
+     - The slope memory's single port is oversubscribed by back-to-back slope beats, by a
+       read-modify-write meeting a group end, and by the last beat meeting the first lane read
+       of the second product.
+     - serious
+     - Priority lane reads, dA writes, read-modify-writes. A partition's slope_ready stays low
+       while its read-modify-write is in flight. Lanes read a vector word once every four
+       columns.
+     - one-grant assertion in vec_mem; stalls (back-to-back slopes), workload (slopes during
+       the first product, last beat before the second)
+   * - DR-3
+     - The mode bit and the shifts take effect mid-frame: switching to two sensors after slope
+       2,048 deadlocks the frame, switching back wakes partitions without applied commands,
+       and an AXI reset mid-product changes cmd_shift between commands.
+     - serious
+     - Copies of mode and shifts are taken once a frame at the boundary and cleared only by the
+       core reset. Partitions that are switched on again are cleared by the frame start.
+     - modes (mode switch between frames, CTRL written mid-frame); resets (axi_rst_n alone
+       mid-product)
+   * - DR-4
+     - Closed clock gates block the synchronous reset and BIST, so a core reset in two-sensor
+       mode leaves partitions 4 to 7 mid-frame and BIST never finishes there.
+     - serious
+     - Every gate opens for its domain's reset and for BIST, besides test_mode. The minimum
+       core reset covers synchronizer, reset pipeline and the root enable's lead.
+     - resets (core reset in two-sensor mode, then a four-sensor frame); bist (started in
+       two-sensor mode); final-netlist BIST run
+   * - DR-5
+     - Registered readys stay high until the edge after reset assertion, so a beat is counted
+       as sent and dropped, and a core reset alone shifts later products.
+     - serious
+     - Readys and cmd_valid are forced low from the reset's asynchronous assertion. The
+       neighbors restart at a frame boundary with the core reset. Beat and slope counts are in
+       status registers.
+     - resets (each reset asserted with valid high mid-transfer, first access after release)
+   * - DR-6
+     - No lockstep stall for cmd_ready low or stream bubbles: six command beats pile up, and
+       lanes read unwritten words after long bubbles.
+     - serious
+     - frame_seq withholds the column step when the next block is incomplete or the output
+       buffer cannot take the commands in flight.
+     - stalls (random bubbles, cmd_ready low for long stretches); buffer assertion
+   * - DR-7
+     - BIST through the TAP has no frame interlock and overwrites the prefetched bank or s_pol
+       while the ports keep accepting.
+     - serious
+     - BIST starts only after frame_seq holds the core with every ready and cmd_valid low,
+       until the next core reset. TAP status shows refused and held.
+     - bist (mid-frame and between frames, then a core reset and a correct frame)
+   * - DR-8
+     - A root-gate enable flop clocked at the root forms a register pair with about 300 ps of
+       skew against the 120 ps limit.
+     - serious
+     - The enable flop is clocked at leaf latency like frame_seq and placed beside the gate, so
+       the gating check lies at the gate's clock pin over a few microns.
+     - flat-timing skew report and clock-gating checks at SS and FF after the tree
+   * - DR-9
+     - The kit's fakeram_256x64 model ORs writes, so simulations read the OR of two rows and
+       March elements fail on every matrix macro.
+     - minor
+     - The project's own models of both macros are used by every simulation and named in the
+       sign-off configuration.
+     - workload; final-netlist BIST run
+   * - DR-10
+     - The last row group has 8 valid rows at L = 12. Writing L dA values wraps to slope word 0
+       and handing off L sums gives 129 command beats.
+     - minor
+     - Only the valid rows of the last group are written or handed off. dA writes that
+       straddle words are read-modify-writes.
+     - workload (all 512 commands, exactly 128 beats)
+   * - DR-11
+     - A gated partition keeps its last partial sum, which is added to every command of later
+       two-sensor frames.
+     - minor
+     - reduce_out masks inactive partitions with the frame's mode copy.
+     - modes (four-sensor frame then two-sensor frame)
+   * - SR-1
+     - With the boundary right after the last partial sum leaves the partitions, the last
+       commands of a frame are still in the reduction and are rounded with a new cmd_shift or
+       masked with a new mode.
+     - serious
+     - The boundary waits until the frame's last command has been written into the output
+       buffer.
+     - modes (cmd_shift and mode changed during a frame, last commands checked)
+   * - SR-2
+     - trst_n cannot reset a TAP built from synchronously reset scan flops while tck is
+       stopped, so a random BIST request at power-up holds the core after every core reset.
+     - serious
+     - The TAP state, instruction and BIST request are non-scan flops cleared asynchronously by
+       trst_n. After a core reset the core arms only once it sees the request low.
+     - tap_reset (trst_n with tck stopped from a random state, then a core reset)
+   * - SR-3
+     - No event defined the boundary, so the first frame after power-up ran with reset
+       settings and later mode writes took effect a frame late.
+     - serious
+     - A run bit in CTRL, which holds all three settings. The boundary is taken at the first
+       applied_valid once run is set and the previous frame is complete. ACTIVE reports the
+       copy in use.
+     - boundary (frame starts only after run and applied_valid, first frame uses the written
+       settings)
+   * - SR-4
+     - The asynchronous assertion of axi_rst_n lands next to an axi_clk edge, so CTRL clears
+       only partly and the core copies a corrupt shift.
+     - serious
+     - CTRL is cleared by a reset synchronized to axi_clk at assertion and release. The raw
+       reset only forces the handshake outputs low, and the added cycles are in the minimum
+       length.
+     - resets (axi_rst_n alone around a boundary); the four-state simulation cannot show a
+       partial clear, so the fix rests on the synchronous structure, which the crossing check
+       reads in the netlist
