@@ -1,0 +1,85 @@
+{
+  "top": "mvm_partition",
+  "files": [
+    "rtl/mvm_pkg.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/part_ctrl.sv",
+    "rtl/mat_buf.sv",
+    "rtl/vec_mem.sv",
+    "rtl/mac_lane.sv",
+    "rtl/lane_drain.sv",
+    "rtl/mbist_engine.sv",
+    "rtl/mvm_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "ctl_reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "levanzo_mvm_tb",
+    "files": [
+      "rtl/top_pkg.sv",
+      "rtl/stream_in.sv",
+      "rtl/vector_in.sv",
+      "rtl/frame_seq.sv",
+      "rtl/reduce_out.sv",
+      "rtl/axi_regs.sv",
+      "rtl/tap_ctrl.sv",
+      "rtl/mbist_ctrl.sv",
+      "rtl/clock_reset.sv",
+      "rtl/levanzo_mvm.sv",
+      "tb/levanzo_mvm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=half",
+      "+test=idle",
+      "+test=stalls",
+      "+test=modes",
+      "+test=resets",
+      "+test=boundary",
+      "+test=axi",
+      "+test=bist",
+      "+test=tap_reset"
+    ],
+    "instance": "dut.u_part[0].u_partition"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mvm_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mvm_partition.cfg.tcl",
+    "sdc": [
+      "constraints/mvm_partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
