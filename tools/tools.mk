@@ -1,7 +1,8 @@
-# synthesis by gatesyn, place and route by laypnr, pictures by openroad
+# synthesis by gatesyn, place and route by laypnr, pictures by openroad, GDS by klayout
 SYNTH_TOOL   ?= gatesyn
 PNR_TOOL     ?= laypnr
 IMAGE_TOOL   ?= openroad
+GDS_TOOL     ?= klayout
 
 THREADS      ?= 8
 SYNTH_EFFORT ?= high
@@ -10,6 +11,11 @@ SYNTH_EFFORT ?= high
 SYNTH_RUN     = $(SYNTH_TOOL) tools/synth.tcl
 PNR_RUN       = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 IMAGE_RUN     = QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -no_splash -gui -exit
+GDS_RUN       = $(GDS_TOOL) -zz -r
+
+# options that only laypnr takes, sourced by the layout stages
+PNR_HOOKS    := tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 # versions go into every stage's input hash
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) -version)
