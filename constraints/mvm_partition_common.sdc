@@ -1,5 +1,8 @@
-# environment of every port, the clock included
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# environment of every port, the clock included (the timing views leave
+# the drivers out)
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 # on-chip variation

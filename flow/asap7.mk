@@ -25,11 +25,18 @@ MACRO_LEFS   := $(foreach m,$(MACRO_NAMES),$(KIT_LEF_DIR)/$(m).lef)
 
 SLOW_LIBS    := $(foreach v,$(VT_FLAVORS),$(call vt_libs_ss,$(v))) $(MACRO_LIBS)
 FAST_LIBS    := $(foreach v,$(VT_FLAVORS),$(call vt_libs_ff,$(v))) $(MACRO_LIBS)
+TYPICAL_LIBS := $(subst _FF_,_TT_,$(FAST_LIBS))
 
 TECH_LEF     := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach v,$(VT_FLAVORS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(v)_1x_220121a.lef)
 WIRE_RC      := $(KIT_DIR)/setRC.tcl
 TRACKS       := $(KIT_DIR)/openRoad/make_tracks.tcl
+RCX_RULES    := $(KIT_DIR)/rcx_patterns.rules
+
+# cell layouts by flavor and the layer map; the SRAMs come without a layout
+CELL_GDS     := $(foreach v,$(VT_FLAVORS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
+LAYER_MAP    := $(KIT_DIR)/KLayout/asap7.lyt
+NO_LAYOUT    := fakeram*
 
 # weak cells crowd the pins, and DFFHQx4 has no scan twin. Synthesis also
 # leaves scan flops and clock gates to the scan swap and the RTL.
@@ -40,5 +47,5 @@ SYNTH_DONT_USE := $(DONT_USE) SDF* ICG*
 VT_OF_CELL     := _ASAP7_75t_([A-Z]+)$$
 CLOCK_GATES    := ICG*
 
-export KIT_DIR SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS WIRE_RC TRACKS DONT_USE SYNTH_DONT_USE \
+export KIT_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS RCX_RULES CELL_GDS LAYER_MAP TECH_LEF CELL_LEFS MACRO_LEFS WIRE_RC TRACKS DONT_USE SYNTH_DONT_USE \
        VT_OF_CELL CLOCK_GATES

@@ -18,9 +18,14 @@ set rail_pitch 0.54
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
-# buffer between a chain's last flop and its scan output port
+# buffer between a chain's last flop and its scan output port, and at every port
 set scan_port_buffer BUFx2_ASAP7_75t_R
+set port_buffer BUFx3_ASAP7_75t_SL
 set tie_pattern TIE*
 
 # clock gate cells, for the share of flops behind them
 set clock_gate_pattern ICG*
+
+# filler after routing, in every threshold flavor, since rows hold all three
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

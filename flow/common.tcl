@@ -11,8 +11,18 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
+# the slow corner alone, or slow and fast where a stage sets corners
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # design: the netlist for the first stage, else the previous checkpoint
@@ -27,6 +37,37 @@ if {[info exists ::env(INPUT_DB)]} {
 read_sdc $::env(SDC)
 source $::env(WIRE_RC)
 set_dont_use $::env(DONT_USE)
+
+# options that only the tool of the step takes, from its hook file
+proc step_options {step} {
+  return {}
+}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
+# Extraction reaches timing through a SPEF, which is kept beside the
+# stage's database and read at each corner. The constraints are read again
+# on the extracted tree, for budgets against its mean arrival, and the SPEF
+# after them, since a load set later is timed wrongly until then.
+proc read_wires {file} {
+  if {[info exists ::corners]} {
+    foreach corner $::corners {
+      read_spef -corner $corner $file
+    }
+  } else {
+    read_spef $file
+  }
+}
+
+proc extract_wires {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::stage_dir/$name.spef
+  read_wires $::stage_dir/$name.spef
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_wires $::stage_dir/$name.spef
+}
 
 proc write_stage {name} {
   write_db $::stage_dir/$name.odb
@@ -54,6 +95,23 @@ proc free_area_utilization {} {
   list $cells $free [expr {100.0 * $cells / $free}]
 }
 
+# first cell ahead of a clock net that is not a buffer or inverter of the tree
+proc clock_driver {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set inputs [lmap iterm [$driver getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set master [[$driver getMaster] getName]
+    if {[llength $inputs] != 1} { return $master }
+    set net [[lindex $inputs 0] getNet]
+    if {$net eq "NULL"} { return $master }
+  }
+  return ""
+}
+
 # flops behind a clock gate, and cells by threshold flavor (taps aside)
 proc cell_mix {} {
   set flops 0
@@ -67,14 +125,21 @@ proc cell_mix {} {
     incr flops
     foreach iterm [$inst getITerms] {
       if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
-      foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal] && [string match $::clock_gate_pattern [[[$driver getInst] getMaster] getName]]} {
-          incr gated
-        }
-      }
+      if {[string match $::clock_gate_pattern [clock_driver [$iterm getNet]]]} { incr gated }
     }
   }
   list $flops $gated $flavors
+}
+
+# worst setup and hold at each corner of the session, added to the stage's summary
+proc report_corners {name {extra ""}} {
+  set summary [open $::stage_dir/$name.summary.rpt a]
+  foreach corner $::corners {
+    puts $summary [format "%-5s setup wns %.1f ps, hold wns %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  if {$extra ne ""} { puts $summary $extra }
+  close $summary
 }
 
 proc report_stage {name} {

@@ -1,5 +1,7 @@
 # level's arrangement: proc macro_plan {x0 y0 x1 y1} gives {name x y orient} rows
-source flow/$design.macros.tcl
+if {[file exists flow/$design.macros.tcl]} {
+  source flow/$design.macros.tcl
+}
 
 proc microns {dbu} {
   expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}

@@ -14,4 +14,6 @@ set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $unit} }]
-save_image -area $area -width 480 $::env(PICTURE)
+
+# cells less than a pixel high are left out of the picture
+save_image -area $area -resolution 0.2 $::env(PICTURE)

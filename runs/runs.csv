@@ -2,3 +2,7 @@ date,design,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizati
 2026-12-22,mvm_partition,func constraints equal columns,place,-13.0,-43.1,-11.4,,,,,bist mode -658.5 ps
 2026-12-22,mvm_partition,flow constraints equal columns,place,17.5,0.0,-11.3,,,4130,65.8,-68.7 ps before setup repair
 2026-12-22,mvm_partition,flow constraints columns by lanes,place,14.2,0.0,-11.1,,,4127,65.8,-12.5 ps before setup repair; IR 0.41% pre-CTS
+2026-12-22,mvm_partition,outline for the top's 2.2:1 aspect,place,5.8,0.0,13.6,,,4150,65.4,die 133.16 x 108.00 um; -66.5 ps before setup repair; shift +4842.9 and bist +5.8 ps
+2026-12-22,mvm_partition,clock tree on M5 with 30 ps skew bound,cts,17.0,0.0,14.9,,,4393,69.3,hold at FF; 1891 hold buffers; registers 259.1 to 318.5 ps at SS
+2026-12-22,mvm_partition,global and detailed route,route,10.8,0.0,13.0,0,0,4457,70.3,extracted; global route +9.1 / +7.4 ps before repair; 684 hold buffers
+2026-12-22,mvm_partition,fill GDS and views,final,10.8,0.0,13.0,0,0,4457,70.3,signoff slack and electrical passed: setup +13.7 ps (SS) hold +12.1 ps (FF)
