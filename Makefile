@@ -18,7 +18,7 @@ top_rtl     := $(addprefix rtl/,mvm_pkg.sv top_pkg.sv levanzo_mvm.sv stream_in.s
 
 # the top's stages, which read the partition's views, are in flow/top.mk
 LEVELS := part
-STAGES := synth floorplan place
+STAGES := synth floorplan place cts route final
 
 # the layout view of all modes steers the flow, and every mode file counts as input
 level_sdc   = constraints/$($(1)_design)_flow.sdc
@@ -32,13 +32,25 @@ floorplan_inputs = $(call level_sdcs,$(1)) flow/common.tcl flow/asap7.tcl flow/$
                    flow/pdn.tcl flow/pins.tcl
 place_inputs     = $(call level_sdcs,$(1)) flow/common.tcl flow/asap7.tcl flow/$($(1)_design).cfg.tcl \
                    flow/place.tcl flow/scan_stitch.tcl
+cts_inputs       = $(call level_sdcs,$(1)) flow/common.tcl flow/asap7.tcl flow/$($(1)_design).cfg.tcl \
+                   flow/cts.tcl $(PNR_HOOKS)
+route_inputs     = $(call level_sdcs,$(1)) flow/common.tcl flow/asap7.tcl flow/$($(1)_design).cfg.tcl \
+                   flow/route.tcl $(PNR_HOOKS)
+final_inputs     = $(call level_sdcs,$(1)) flow/common.tcl flow/asap7.tcl flow/$($(1)_design).cfg.tcl \
+                   flow/finish.tcl flow/views.tcl flow/merge_gds.py $(PNR_HOOKS)
 
 # each stage's product, and the one that it reads
 synth_product     = $(call stage_dir,$(1),synth)/synth.v
 floorplan_product = $(call stage_dir,$(1),floorplan)/floorplan.odb
 place_product     = $(call stage_dir,$(1),place)/place.odb
+cts_product       = $(call stage_dir,$(1),cts)/cts.odb
+route_product     = $(call stage_dir,$(1),route)/route.odb
+final_product     = $(call stage_dir,$(1),final)/final.odb
 floorplan_source  = $(call synth_product,$(1))
 place_source      = $(call floorplan_product,$(1))
+cts_source        = $(call place_product,$(1))
+route_source      = $(call cts_product,$(1))
+final_source      = $(call route_product,$(1))
 
 # settings that change results, hashed with the files
 SETTINGS = $(TOOL_VERSIONS) | $(SYNTH_EFFORT) | $(VT_FLAVORS) | $(DONT_USE) | $(SLOW_LIBS)
@@ -51,6 +63,28 @@ floorplan_command = $(call stage_env,$(1),floorplan) INPUT_NETLIST=$(call floorp
                     $(PNR_RUN) flow/floorplan.tcl
 place_command     = $(call stage_env,$(1),place) INPUT_DB=$(call place_source,$(1)) \
                     $(PNR_RUN) flow/place.tcl
+cts_command       = $(call stage_env,$(1),cts) INPUT_DB=$(call cts_source,$(1)) \
+                    $(PNR_RUN) flow/cts.tcl
+route_command     = $(call stage_env,$(1),route) INPUT_DB=$(call route_source,$(1)) \
+                    $(PNR_RUN) flow/route.tcl
+final_command     = { $(call stage_env,$(1),final) INPUT_DB=$(call final_source,$(1)) \
+                    ABSTRACT_DIR=$(call abstract_dir_of,$(1)) $(PNR_RUN) flow/finish.tcl && \
+                    $(call views_command,$(1)) && $(call gds_command,$(1)); }
+
+# the finish's timing views, one corner a session, and its GDS
+abstract_dir_of = $(BUILD)/$($(1)_design)/abstract
+libs_slow     = $(SLOW_LIBS)
+libs_typical  = $(TYPICAL_LIBS)
+libs_fast     = $(FAST_LIBS)
+views_command = for corner in slow typical fast; do \
+                  DESIGN=$($(1)_design) CORNER=$$$$corner THREADS=$(THREADS) ABSTRACT_DIR=$(call abstract_dir_of,$(1)) \
+                  INPUT_DB=$(call final_product,$(1)) SPEF=$(call stage_dir,$(1),final)/final.spef \
+                  VIEW_SDC=constraints/$($(1)_design)_views.sdc \
+                  CORNER_LIBS="$$$$(case $$$$corner in slow) echo '$(libs_slow)';; typical) echo '$(libs_typical)';; \
+                    *) echo '$(libs_fast)';; esac)" $(PNR_RUN) flow/views.tcl || exit 1; done
+gds_command   = $(GDS_RUN) flow/merge_gds.py -rd def_file=$(call stage_dir,$(1),final)/final.def \
+                  -rd out=$(call stage_dir,$(1),final)/final.gds -rd lyt=$(LAYER_MAP) \
+                  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty="$(NO_LAYOUT)"
 
 # run a stage, keep its log and time, and show the log's tail if it fails
 define run_stage
@@ -83,16 +117,56 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# placed picture, and the early sign-off on the placed layout
-part_picture := runs/mvm_partition_placed.png
+# the finish writes the final database, the GDS and the views
+.PHONY: part-finish
+part-finish: part-final
 
-.PHONY: part-picture part-early
+# placed and routed pictures, and the early sign-off on the placed layout
+part_picture := runs/mvm_partition_placed.png
+part_routed_picture := runs/mvm_partition_routed.png
+
+.PHONY: part-picture part-routed-picture part-early
 part-picture: $(call place_product,part)
 	DEF=$(call stage_dir,part,place)/place.def PICTURE=$(part_picture) $(IMAGE_RUN) flow/picture.tcl
+
+part-routed-picture: $(call final_product,part)
+	DEF=$(call stage_dir,part,final)/final.def PICTURE=$(part_routed_picture) $(IMAGE_RUN) flow/picture.tcl
 
 part-early: $(call place_product,part)
 	signoff run signoff/mvm_partition.toml -j $(THREADS) --early $(call stage_dir,part,place)/place.def \
 	  --out $(BUILD)/signoff_early_part
+
+# floorplan and scan of a level's placed database against its settings
+check_floorplan = DESIGN=$(1) INPUT_DB=$(2) $(PNR_RUN) flow/check_floorplan.tcl
+
+.PHONY: part-check
+part-check: $(call place_product,part)
+	@$(call check_floorplan,$(part_design),$(call place_product,part)) > $(call stage_dir,part,place)/check.log 2>&1; \
+	  status=$$?; sed -n '/^floorplan and scan/,$$p' $(call stage_dir,part,place)/check.log; \
+	  if [ $$status -ne 0 ]; then grep -q '^FAIL\|^PASS' $(call stage_dir,part,place)/check.log || tail -5 $(call stage_dir,part,place)/check.log; fi; \
+	  exit $$status
+
+# timing of a stage's checkpoint in every mode at both corners, one session
+# each, with ideal clocks before the tree and extracted wires once routed
+TIMING_STAGE ?= place
+timing_modes   := func shift bist
+timing_corners := slow fast
+timing_db       = $(call stage_dir,part,$(TIMING_STAGE))/$(TIMING_STAGE).odb
+timing_tree     = $(if $(filter place,$(TIMING_STAGE)),0,1)
+timing_wires    = $(if $(filter route final,$(TIMING_STAGE)),$(call stage_dir,part,$(TIMING_STAGE))/$(TIMING_STAGE).spef,placement)
+
+.PHONY: part-timing
+part-timing:
+	@for mode in $(timing_modes); do for corner in $(timing_corners); do \
+	  log=$(call stage_dir,part,$(TIMING_STAGE))/timing_$${mode}_$$corner.log; \
+	  if ! DESIGN=$(part_design) STAGE_DIR=$(call stage_dir,part,$(TIMING_STAGE)) THREADS=$(THREADS) \
+	      INPUT_DB=$(timing_db) MODE=$$mode MODE_SDC=constraints/$(part_design)_$$mode.sdc CORNER=$$corner \
+	      CORNER_LIBS="$$(if [ $$corner = slow ]; then echo '$(libs_slow)'; else echo '$(libs_fast)'; fi)" \
+	      CLOCK_TREE=$(timing_tree) PARASITICS=$(timing_wires) $(PNR_RUN) flow/timing.tcl > $$log 2>&1; then \
+	    tail -20 $$log; exit 1; \
+	  fi; \
+	  cat $(call stage_dir,part,$(TIMING_STAGE))/timing_$${mode}_$$corner.summary; \
+	done; done
 
 include flow/top.mk
 
@@ -101,3 +175,8 @@ FORCE:
 
 clean-part clean-top: clean-%:
 	rm -rf $(BUILD)/$($*_design)
+
+# the checks of every landing; the README names this as the test command
+.PHONY: ci
+ci:
+	scripts/ci.sh

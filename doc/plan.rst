@@ -293,3 +293,83 @@ register access have their own gates.
 The sign-off modes are func, shift and bist. shift holds test_mode and scan_en at 1. bist sets
 the BIST select register of each partition (``u_mbist.bist_select_q``) to 1 by case analysis,
 which routes the engine's addresses and data into the SRAMs.
+
+Floorplan
+---------
+
+Both outlines follow from the synthesized cell area at 63% utilization of the free area (core
+area less macros and their halos) and from the die aspect of 2.2:1. The floorplan scripts
+compute them and write each term to the stage's sizing report.
+
+Partition. Synthesis at L = 14 gives 3,655 um2 of standard cells. With 296 um2 for the scan
+flops and one buffer a port the cells to place need 6,272 um2 of free area at 63%. The ten
+SRAMs with 2.16 um halos take 7,524 um2. The core height comes from the top's aspect: with
+partitions in two rows of four, channels of at most 12 um and a 30 um band, a die of 2.2:1
+needs a partition about 1.23:1. That gives a core of 131.00 x 105.84 um and a die of
+133.16 x 108.00 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - north, four stacks of two
+     - the eight matrix SRAMs, pins facing the two lane columns, left stacks mirrored
+   * - two lane columns
+     - lanes 0 to 7 (west) and 8 to 13 (east), each column as wide as its lanes' share of cells
+   * - south edge, at the foot of the columns
+     - the command and slope memories, pins facing each other
+   * - south band
+     - input registers, write and column control, vector memory logic, drain, BIST engine
+
+The partition routes on M2 to M6. All 501 signal pins sit on the south edge on M5, the slice
+bits under the lane column that reads them (0.02 to 0.23 and 0.84 to 0.98 of the edge) and
+the control, vector and result ports in the middle (0.40 to 0.66).
+
+Top. The partitions stand in two rows of four with 6.8 um column channels and a 10.8 um row
+channel, above a 30.24 um band of top logic. Column c holds partition 2c in the south row and
+2c + 1 in the north row, above stream slices 2c and 2c + 1. The die is 562.79 x 259.20 um
+(2.17:1). Fences hold each column's stream port registers over their pins, the sequencer,
+vector control and output buffer at the middle, AXI, TAP and BIST control at the west end,
+each partition's root clock gate and enable flop under its clock pin, and the north row's last
+forwarding and first return stages in the row channel. The top routes signals on M2 to M7, so
+the north row's slices and partial sums cross the south row on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pitch
+   * - south, west to east
+     - stream slices 0 to 3 under columns 0 and 1, slopes, applied commands, stream handshake,
+       core_clk and axi_clk at the midpoint, commands, slices 4 to 7 under columns 2 and 3;
+       2,314 pins
+     - 0.144 um (three M5 tracks)
+   * - west, south to north
+     - resets, AXI4-Lite, TAP, test_mode and scan_en in the band, then the 160 scan_in and
+       scan_out pairs; 427 pins
+     - five or six M4 tracks
+
+Power grid
+----------
+
+The static drop limit is 3% of the supply at 1.25 times full-load power. Drop scales with
+current, so the limit is 2.4% at full load, shared as 0.4% inside a partition and 2.0% at the
+top, because the two drops add. Each SRAM draws 2.0 mW (256x64) or 1.2 mW (128x64) when
+accessed every cycle and 0.05 mW when disabled.
+
+A partition carries M1 rails and M5 and M6 straps, and its M6 straps are its supply pins. The
+top adds M7 straps joined to the partitions' M6 pins, and an M8 and M9 mesh under 60 bumps on
+a 50 um grid, VDD and VSS alternating in both directions. The M6 to M7 vias use a 0.078 um
+cut pitch and the M8 to M9 vias 0.114 um.
+
+Latency
+-------
+
+The bound from the last slope accepted to the last command sent is 512 G + 64 cycles. The
+second product itself takes 512 G steps. The rest is the first step after the last slope, the
+forward pipeline (three stages), the partition's pipeline from a row group's last step to its
+first partial sum (eight cycles), the hand-off of the last group's eight rows, the return
+pipeline (two stages), the reduction tree, rounding, saturation and the output register. The
+workload run measures 18,971 cycles at L = 14, 27 above 512 G, against the bound of 19,008.

@@ -7,6 +7,15 @@ synth = "build/levanzo_mvm/synth/synth.v"
 def = "build/levanzo_mvm/final/final.def"
 gds = "build/levanzo_mvm/final/final.gds"
 
+# the shift mode has no port budgets among the locked limits; scan ports
+# and the rest keep 40% of the shift period outside, as the tester drives
+# them from the same clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/levanzo_mvm_func.sdc"]

@@ -2,7 +2,7 @@ include = "signoff/mvm_partition.limits.toml"
 design = "designs/mvm_partition.json"
 
 [files]
-synth = "build/mvm_partition/synth/mvm_partition.v"
+synth = "build/mvm_partition/synth/synth.v"
 def = "build/mvm_partition/final/final.def"
 gds = "build/mvm_partition/final/final.gds"
 

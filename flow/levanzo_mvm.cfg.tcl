@@ -1,0 +1,77 @@
+# floorplan
+set core_margin 1.08
+set band_depth 30.24
+set row_channel 10.8
+set column_channel 5.4
+set west_channel 10.8
+set partition_halo 0.54
+
+# partition p stands in column p / 2, the even ones in the south row
+set partition_cell mvm_partition
+set partition_pattern {u_part\[([0-9]+)\]\.u_partition}
+
+# each root clock gate and its enable flop are fenced into a box this wide
+# and deep next to the partition's clock pin
+set root_gate_pattern {^u_clock_reset\.partition\[%d\]\.(root_enable_q|u_root_gate)}
+set root_gate_box {6.48 1.62}
+
+# AXI, TAP and BIST control at the west end of the band, this wide, and
+# the density at which fences hold their cells
+set control_width 60.0
+set fence_density 0.5
+
+# routing and grid
+set signal_layers M2-M7
+set clock_layers M4-M7
+set tap_distance 25
+
+# Ports. South edge, west to east, and west edge, south to north. A group
+# names where it is centred (under a column, at the die's middle, against
+# the middle group, in the band or above it), the pitch in tracks, and its
+# ports in order: a name, a bus and its bits, or two buses bit by bit.
+set south_layer M5
+set west_layer M4
+set south_groups {
+  {column_0 3 {stream_data 0 511}}
+  {column_1 3 {stream_data 512 1023}}
+  {before_middle 3 {slope_data 0 127} slope_valid slope_ready
+    {applied_data 0 63} applied_valid applied_ready stream_valid stream_ready}
+  {middle 20 core_clk axi_clk}
+  {after_middle 3 cmd_valid cmd_ready {cmd_data 0 63}}
+  {column_2 3 {stream_data 1024 1535}}
+  {column_3 3 {stream_data 1536 2047}}
+}
+set west_groups {
+  {band 5 core_rst_n axi_rst_n
+    {s_axi_awaddr 0 7} s_axi_awvalid s_axi_awready
+    {s_axi_wdata 0 31} {s_axi_wstrb 0 3} s_axi_wvalid s_axi_wready
+    {s_axi_bresp 0 1} s_axi_bvalid s_axi_bready
+    {s_axi_araddr 0 7} s_axi_arvalid s_axi_arready
+    {s_axi_rdata 0 31} {s_axi_rresp 0 1} s_axi_rvalid s_axi_rready
+    tck tms tdi tdo trst_n test_mode scan_en}
+  {above_band 6 {scan_in scan_out 0 159}}
+}
+
+# grid: rails, band and channel straps as in the partition, then M7 over
+# everything, and the M8 and M9 mesh under the bumps
+set m7_strap {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.43}
+set mesh_strap {-width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.65}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# bumps: alternating VDD and VSS, 50 um apart, each on a pair of mesh
+# straps under a 16 um pad
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# scan: chain 128 takes the axi_clk flops, 129 the tck flops, the rest core_clk
+set scan_chain_clocks {128 axi_clk 129 tck}
+set scan_first_chain 128
+set scan_last_chain 159
+set scan_max_length 500
+set scan_exclude {*first_stage* *sync*}
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set tie_pattern TIE*
+
+# placement
+set place_density 0.62

@@ -1,0 +1,88 @@
+# top level, with the hardened partition as a block
+
+top_dir      := $(BUILD)/$(top_design)
+abstract_dir := $(BUILD)/$(part_design)/abstract
+
+# partition views: the LEF and one Liberty view a corner, which the
+# partition's finish writes from its routed database
+abstract_corners := slow typical fast
+abstract_views   := $(foreach corner,$(abstract_corners),$(abstract_dir)/$(part_design)_$(corner).lib)
+abstract_lef     := $(abstract_dir)/$(part_design).lef
+
+$(abstract_views) $(abstract_lef): $(call final_product,part)
+
+.PHONY: top-abstract
+top-abstract: $(abstract_views) $(abstract_lef)
+
+# The top reads the partition by its slow view and abstract. Its TAP and
+# core reset synchronizer clear asynchronously, so the one flop with an
+# asynchronous set and reset stays usable here.
+top_libs     = $(SLOW_LIBS) $(abstract_dir)/$(part_design)_slow.lib
+top_lefs     = $(MACRO_LEFS) $(abstract_lef)
+top_dont_use = $(filter-out DFFASRHQN%,$(DONT_USE))
+top_views    = DESIGN=$(top_design) THREADS=$(THREADS) SDC=$(call level_sdc,top) SLOW_LIBS="$(top_libs)" \
+               MACRO_LEFS="$(top_lefs)" DONT_USE="$(top_dont_use)" \
+               SYNTH_DONT_USE="$(filter-out DFFASRHQN%,$(SYNTH_DONT_USE))"
+
+# what each stage reads besides the previous stage's product
+top_synth_inputs     = $(top_rtl) $(call level_sdcs,top) tools/synth.tcl $(abstract_views) $(abstract_lef)
+top_floorplan_inputs = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
+                       flow/top_floorplan.tcl flow/top_pins.tcl flow/top_pdn.tcl flow/scan_swap.tcl
+top_place_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
+                       flow/top_place.tcl flow/top_scan_stitch.tcl
+
+top_synth_product     = $(top_dir)/synth/synth.v
+top_floorplan_product = $(top_dir)/floorplan/floorplan.odb
+top_place_product     = $(top_dir)/place/place.odb
+top_floorplan_source  = $(top_synth_product)
+top_place_source      = $(top_floorplan_product)
+
+top_synth_command     = $(top_views) STAGE_DIR=$(top_dir)/synth SYNTH_EFFORT=$(SYNTH_EFFORT) RTL="$(top_rtl)" \
+                        $(SYNTH_RUN)
+top_floorplan_command = $(top_views) STAGE_DIR=$(top_dir)/floorplan INPUT_NETLIST=$(top_synth_product) \
+                        $(PNR_RUN) flow/top_floorplan.tcl
+top_place_command     = $(top_views) STAGE_DIR=$(top_dir)/place INPUT_DB=$(top_floorplan_product) \
+                        $(PNR_RUN) flow/top_place.tcl
+
+# run a top stage, keep its log and time, and show the log's tail if it fails
+define run_top_stage
+	@mkdir -p $(top_dir)/$(1)
+	@echo "$(top_design) $(1)"
+	@start=$$$$(date +%s); \
+	if $(top_$(1)_command) > $(top_dir)/$(1)/$(1).log 2>&1; then \
+	  echo "$$$$(( $$$$(date +%s) - start )) s" > $(top_dir)/$(1)/time.txt; \
+	  cat $(top_dir)/$(1)/time.txt; \
+	else \
+	  tail -30 $(top_dir)/$(1)/$(1).log; exit 1; \
+	fi
+endef
+
+define top_stage_rules
+$(top_dir)/$(1)/inputs.sha256: $(top_$(1)_source) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(top_$(1)_inputs) $(top_$(1)_source); echo '$(SETTINGS)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(top_$(1)_product): $(top_dir)/$(1)/inputs.sha256
+	$(call run_top_stage,$(1))
+
+.PHONY: top-$(1) top-$(1)-only
+top-$(1): $(top_$(1)_product)
+
+top-$(1)-only:
+	$(call run_top_stage,$(1))
+endef
+
+$(top_dir)/synth/inputs.sha256: | $(abstract_views) $(abstract_lef)
+
+$(foreach stage,synth floorplan place,$(eval $(call top_stage_rules,$(stage))))
+
+# placed picture, and the early sign-off on the placed layout
+top_picture := runs/$(top_design)_placed.png
+
+.PHONY: top-picture top-early
+top-picture: $(top_place_product)
+	DEF=$(top_dir)/place/place.def PICTURE=$(top_picture) MACRO_LEFS="$(top_lefs)" $(IMAGE_RUN) flow/top_picture.tcl
+
+top-early: $(top_place_product)
+	signoff run signoff/$(top_design).toml -j $(THREADS) --early $(top_dir)/place/place.def --out $(BUILD)/signoff_early_top
