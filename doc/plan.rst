@@ -225,8 +225,8 @@ For a step at the partition port in cycle c:
 Lane j of a partition multiplies slot j of the slice by the vector element of the column. The
 vector element comes from a 64-bit word that the lanes read from the command memory (first
 product) or the slope memory (second product) at every column with k mod 4 = 0 and hold for
-four columns. At L = 14 all four SRAMs of a bank carry data, and slots 14 and 15 of the fourth
-are written but never read. Below L = 13 the fourth SRAM stays disabled.
+four columns. At L = 14 all four SRAMs of a bank carry data. Slots 14 and 15 of the slice are not
+read from the port, and the fourth SRAM stores zeros in their place. Below L = 13 the fourth SRAM stays disabled.
 
 Slope memory
 ------------

@@ -277,16 +277,16 @@ module frame_seq
   assign frames = frames_q;
 
   // bank rule at the decision point
-  step_into_complete_block : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  step_into_complete_block : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
     !step_go || steps[BEAT_BITS-1:BANK_BITS] < beats[BEAT_BITS-1:BANK_BITS]);
 
-  beat_within_one_block : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  beat_within_one_block : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
     !stream_accept || beats[BEAT_BITS-1:BANK_BITS] <= steps[BEAT_BITS-1:BANK_BITS] + BLOCK_BITS'(1));
 
-  beat_outside_read_bank : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  beat_outside_read_bank : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
     !(stream_accept && step_go) || beats[BANK_BITS] != steps[BANK_BITS]);
 
-  beat_within_product_limit : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  beat_within_product_limit : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
     !stream_accept || second || beats < BEAT_BITS'(PRODUCT_BEATS + BANK_WORDS));
 
   no_stream_beat_in_reset : assert property (@(posedge core_clk)

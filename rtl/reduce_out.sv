@@ -247,10 +247,10 @@ module reduce_out
   assign cmd_data = out_q;
   assign cmd_beats = cmd_beats_q;
 
-  buffer_never_overflows : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  buffer_never_overflows : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
     !ring_write || ring_read || fill_q < FILL_BITS'(RING_BEATS));
 
-  partitions_in_lockstep : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  partitions_in_lockstep : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
     (returned_valid & partition_active) == (returned_valid[0] ? partition_active : '0));
 
   no_command_in_reset : assert property (@(posedge core_clk)

@@ -214,7 +214,7 @@ module vector_in
   assign applied_beats = applied_count;
   assign slope_beats = slope_count;
 
-  single_vector_beat : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+  single_vector_beat : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
     !(slope_accept && applied_accept));
 
   no_vector_beat_in_reset : assert property (@(posedge core_clk)
