@@ -24,6 +24,7 @@ module frame_seq
   // reduce_out
   input  logic frame_done,
   input  logic cmd_pop,
+  input  logic cmd_pending,
 
   // mbist_ctrl
   input  logic hold,
@@ -35,6 +36,7 @@ module frame_seq
   output logic frame_fresh,
   output logic frame_active,
   output logic sequence_enable,
+  output logic reduce_window,
   output logic two_sensor,
   output logic [5:0] pol_shift,
   output logic [5:0] cmd_shift,
@@ -113,7 +115,9 @@ module frame_seq
   // frame boundary
   assign boundary = run & ~frame_active_q & ~held & ~core_reset & applied_valid;
 
-  assign sequence_enable = core_reset | frame_active_q | boundary | hold | cmd_pop | cmd_pop_q;
+  // gate enables come from registers alone, because the gate is clocked
+  // well before its registers and a port input arrives late in the cycle
+  assign sequence_enable = core_reset | frame_active_q | (run & ~held) | hold | cmd_pending | cmd_pop_q;
 
   clock_gate u_sequence_gate (
     .clk(core_clk),
@@ -163,6 +167,8 @@ module frame_seq
   assign steps_done = ~frame_start_q & steps_done_q;
   assign last_group = ~frame_start_q & last_group_q;
   assign second = ~frame_start_q & second_q;
+
+  assign reduce_window = core_reset | second_q;
   assign started = ~frame_start_q & product_started_q;
 
   // column steps

@@ -67,6 +67,7 @@ module levanzo_mvm
   logic frame_fresh;
   logic frame_active;
   logic sequence_enable;
+  logic reduce_window;
   logic two_sensor;
   logic [5:0] pol_shift;
   logic [5:0] cmd_shift;
@@ -148,6 +149,7 @@ module levanzo_mvm
     .last_slope_accept(last_slope_accept),
     .frame_done(frame_done),
     .cmd_pop(cmd_pop),
+    .cmd_pending(cmd_valid),
     .hold(hold),
     .hold_enter(hold_enter),
     .bist_run(bist_run),
@@ -156,6 +158,7 @@ module levanzo_mvm
     .frame_fresh(frame_fresh),
     .frame_active(frame_active),
     .sequence_enable(sequence_enable),
+    .reduce_window(reduce_window),
     .two_sensor(two_sensor),
     .pol_shift(pol_shift),
     .cmd_shift(cmd_shift),
@@ -178,6 +181,7 @@ module levanzo_mvm
     .test_mode(test_mode),
     .stream_data(stream_data),
     .stream_accept(stream_accept),
+    .stream_ready(stream_ready),
     .partition_active(partition_active),
     .mat_valid(mat_valid),
     .mat_data(mat_data)
@@ -219,6 +223,7 @@ module levanzo_mvm
     .core_reset_n_sync(core_reset_n_sync),
     .test_mode(test_mode),
     .psum_valid(psum_valid),
+    .reduce_window(reduce_window),
     .psum_data(psum_data),
     .partition_active(partition_active),
     .cmd_shift(cmd_shift),

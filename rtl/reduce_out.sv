@@ -9,6 +9,7 @@ module reduce_out
 
   // partitions
   input  logic [PARTITIONS-1:0] psum_valid,
+  input  logic reduce_window,
   input  logic [PARTITIONS-1:0][SUM_BITS-1:0] psum_data,
 
   // frame copies
@@ -75,7 +76,7 @@ module reduce_out
   logic [63:0] out_next;
 
   // open while partial sums move through the reduction
-  assign reduce_enable = core_reset | (|psum_valid) | (|valid_return[1]) | (|returned_valid) | valid_pair_q | valid_quad_q | valid_total_q | valid_rounded_q | valid_shifted_q;
+  assign reduce_enable = core_reset | reduce_window | (|valid_return[1]) | (|returned_valid) | valid_pair_q | valid_quad_q | valid_total_q | valid_rounded_q | valid_shifted_q;
 
   clock_gate u_reduce_gate (
     .clk(core_clk),

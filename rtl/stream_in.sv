@@ -10,6 +10,7 @@ module stream_in
 
   input  logic [STREAM_BITS-1:0] stream_data,
   input  logic stream_accept,
+  input  logic stream_ready,
   input  logic [PARTITIONS-1:0] partition_active,
 
   output logic [PARTITIONS-1:0] mat_valid,
@@ -26,7 +27,7 @@ module stream_in
     assign slice_accept = stream_accept & partition_active[p];
 
     // slice clock gate
-    assign slice_enable = core_reset | slice_accept | (|valid_stage);
+    assign slice_enable = core_reset | (stream_ready & partition_active[p]) | (|valid_stage);
 
     clock_gate u_slice_gate (
       .clk(core_clk),

@@ -147,7 +147,7 @@ module vector_in
   // port registers
   clock_gate u_slope_port_gate (
     .clk(core_clk),
-    .enable(core_reset | slope_accept),
+    .enable(core_reset | slope_ready),
     .test_enable(test_mode),
     .gclk(slope_port_clk)
   );
@@ -158,7 +158,7 @@ module vector_in
 
   clock_gate u_applied_port_gate (
     .clk(core_clk),
-    .enable(core_reset | applied_accept),
+    .enable(core_reset | applied_ready),
     .test_enable(test_mode),
     .gclk(applied_port_clk)
   );
@@ -168,7 +168,7 @@ module vector_in
   end
 
   // slope and applied routing
-  assign vector_enable = core_reset | slope_accept | applied_accept | (|valid_first_q) | (|valid_forward);
+  assign vector_enable = core_reset | slope_ready | applied_ready | (|valid_first_q) | (|valid_forward);
 
   clock_gate u_vector_gate (
     .clk(core_clk),
