@@ -324,6 +324,7 @@ proc check_scan {} {
   set longest 0
   set on_chains 0
   set domains {}
+  set own_chains 0
   dict for {bit chain} $chains {
     lassign $chain flops blocks end
     if {$end ne "${::scan_out_bus}\[$bit\]"} { lappend faults "chain $bit ends at $end" }
@@ -333,6 +334,17 @@ proc check_scan {} {
     if {![llength $flops] && ![llength $blocks]} { lappend faults "chain $bit holds nothing" }
     set clocks [lsort -unique [lmap flop $flops { clock_source $flop }]]
     if {[llength $clocks] > 1} { lappend faults "chain $bit mixes [join $clocks {, }]" }
+    if {[info exists ::scan_first_chain]} {
+      set own [expr {$bit >= $::scan_first_chain && $bit <= $::scan_last_chain}]
+      set expected [expr {[dict exists $::scan_chain_clocks $bit] ? [dict get $::scan_chain_clocks $bit] : "core_clk"}]
+      if {$own && ([llength $blocks] || $clocks ne [list $expected])} {
+        lappend faults "chain $bit holds [llength $blocks] blocks and clocks {$clocks}, not $expected alone"
+      }
+      if {!$own && ([llength $flops] || [llength $blocks] != 1)} {
+        lappend faults "chain $bit holds [llength $flops] flops and [llength $blocks] blocks, not one block alone"
+      }
+      if {$own} { incr own_chains }
+    }
     if {"unknown" in $clocks} { lappend faults "chain $bit has a flop whose clock does not trace to a port" }
     foreach clock $clocks { dict incr domains $clock }
   }
@@ -344,6 +356,11 @@ proc check_scan {} {
   if {[dict size $chains] != $::scan_chains} { lappend faults "[dict size $chains] chains" }
   set text [format "%d chains (asked %d), %d flops, longest %d (limit %d), clocks %s" [dict size $chains] \
     $::scan_chains $on_chains $longest $::scan_max_length [join [dict keys $domains] ", "]]
+  if {[info exists ::scan_first_chain]} {
+    set asked [expr {$::scan_last_chain - $::scan_first_chain + 1}]
+    if {$own_chains != $asked} { lappend faults "$own_chains own chains, $asked asked" }
+    append text ", $own_chains own chains from $::scan_first_chain, the rest through one block each"
+  }
   foreach fault [lrange $faults 0 2] { append text "; $fault" }
   list [expr {![llength $faults]}] $text
 }
@@ -419,17 +436,195 @@ proc check_supplies {} {
   list [expr {$both && ![llength $faults]}] "on $::supply_pin_layer: [join $found {, }]"
 }
 
+# the top: cells over its rows, which lie only in the band and row channel
+
+proc check_rows {} {
+  lassign $::row_utilization low high
+  set cells 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cells [expr {$cells + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set rows 0.0
+  foreach row [$::block getRows] {
+    lassign [box_of [$row getBBox]] x0 y0 x1 y1
+    set rows [expr {$rows + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set share [expr {$cells / $rows}]
+  list [expr {$share >= $low && $share <= $high}] [format "cells and taps %.0f um2 in %.0f um2 of rows: %.1f%% (%.0f to %.0f%%)" \
+    $cells $rows [expr {100 * $share}] [expr {100 * $low}] [expr {100 * $high}]]
+}
+
+# the top: partitions by column, and the channels between them
+
+proc check_channels {} {
+  set found {}
+  foreach inst [macros] {
+    if {![regexp "^$::partition_pattern\$" [string map {\\ ""} [$inst getName]] -> index]} continue
+    dict set found $index [box_of [$inst getBBox]]
+  }
+  set faults {}
+  set columns [expr {[dict size $found] / 2}]
+  if {[dict size $found] != 8} { lappend faults "[dict size $found] partitions" }
+  set gaps {}
+  lassign $::core cx0 cy0 cx1 cy1
+  set previous $cx0
+  for {set column 0} {$column < $columns} {incr column} {
+    if {![dict exists $found [expr {2 * $column}]] || ![dict exists $found [expr {2 * $column + 1}]]} {
+      lappend faults "column $column lacks a partition"
+      continue
+    }
+    lassign [dict get $found [expr {2 * $column}]] sx0 sy0 sx1 sy1
+    lassign [dict get $found [expr {2 * $column + 1}]] nx0 ny0 nx1 ny1
+    if {abs($sx0 - $nx0) > 1e-6} { lappend faults "column $column: partitions at x [format {%.3f and %.3f} $sx0 $nx0]" }
+    if {$ny0 < $sy1} { lappend faults "column $column: partition [expr {2 * $column + 1}] not north of [expr {2 * $column}]" }
+    lappend gaps [expr {$sx0 - $previous}] [expr {$ny0 - $sy1}]
+    set previous $sx1
+  }
+  lappend gaps [expr {$cx1 - $previous}]
+  set widest [tcl::mathfunc::max {*}$gaps]
+  if {$widest > $::max_channel + 1e-6} { lappend faults [format "a channel of %.2f um" $widest] }
+  if {[lindex $gaps 0] <= 0 || [tcl::mathfunc::min {*}$gaps] < 0} { lappend faults "partitions overlap or leave the core" }
+  set band [expr {[tcl::mathfunc::min {*}[lmap {index box} $found { lindex $box 1 }]] - $cy0}]
+  set text [format "%d partitions in %d columns, widest channel %.2f um (limit %.1f), band %.2f um" \
+    [dict size $found] $columns $widest $::max_channel $band]
+  foreach fault [lrange $faults 0 2] { append text "; $fault" }
+  list [expr {![llength $faults]}] $text
+}
+
+# the top: ports in order along their edge, group by group
+
+proc plan_ports {items} {
+  set ports {}
+  foreach item $items {
+    switch [llength $item] {
+      1 { lappend ports $item }
+      3 {
+        lassign $item bus low high
+        for {set bit $low} {$bit <= $high} {incr bit} { lappend ports "$bus\[$bit\]" }
+      }
+      4 {
+        lassign $item first second low high
+        for {set bit $low} {$bit <= $high} {incr bit} { lappend ports "$first\[$bit\]" "$second\[$bit\]" }
+      }
+    }
+  }
+  return $ports
+}
+
+proc check_ports {} {
+  lassign $::die dx0 dy0 dx1 dy1
+  set grouped {}
+  set faults {}
+  set centers {}
+  foreach {edge groups layer axis} [list bottom $::south_groups $::south_layer 0 left $::west_groups $::west_layer 1] {
+    set last -1e9
+    foreach group $groups {
+      set ports [plan_ports [lassign $group anchor tracks]]
+      set low 1e9
+      set high -1e9
+      foreach port $ports {
+        dict set grouped $port 1
+        set bterm [$::block findBTerm $port]
+        if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+          lappend faults "$port missing"
+          continue
+        }
+        set box [box_of [[lindex [$bterm getBPins] 0] getBBox]]
+        set where [expr {([lindex $box $axis] + [lindex $box [expr {$axis + 2}]]) / 2}]
+        set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+        if {$edge ni [edge_of $box] || $pin_layer ne $layer} { lappend faults "$port on $pin_layer, [edge_of $box]" }
+        if {$where <= $last} { lappend faults "$port out of order" }
+        set last $where
+        set low [expr {min($low, $where)}]
+        set high [expr {max($high, $where)}]
+      }
+      dict set centers $anchor [expr {($low + $high) / 2}]
+    }
+  }
+
+  # column groups under their column, the clocks at the middle of the south edge
+  foreach inst [macros] {
+    if {![regexp "^$::partition_pattern\$" [string map {\\ ""} [$inst getName]] -> index] || $index % 2} continue
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    set anchor column_[expr {$index / 2}]
+    if {[dict exists $centers $anchor] && ([dict get $centers $anchor] < $x0 || [dict get $centers $anchor] > $x1)} {
+      lappend faults [format "%s centred at %.1f, outside its column %.1f to %.1f" $anchor [dict get $centers $anchor] $x0 $x1]
+    }
+  }
+  if {abs([dict get $centers middle] - ($dx0 + $dx1) / 2) > 1.0} {
+    lappend faults [format "middle group centred at %.1f" [dict get $centers middle]]
+  }
+
+  set loose {}
+  set count 0
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
+    incr count
+    if {![dict exists $grouped [$bterm getName]]} { lappend loose [$bterm getName] }
+  }
+  set text "$count signal ports in [expr {[llength $::south_groups] + [llength $::west_groups]}] groups:\
+    [llength $faults] out of place or order, [llength $loose] in no group"
+  foreach fault [lrange [concat $faults $loose] 0 2] { append text "; $fault" }
+  list [expr {$count > 0 && ![llength $faults] && ![llength $loose]}] $text
+}
+
+# The top: supply straps and rails by layer, and the partitions' M6 pins
+# reached from M7. Shapes under 1 um are the landing pads of via stacks
+# (M3 and M4 between the rails and M5) and are not counted as straps.
+
+proc check_grid {} {
+  set faults {}
+  set found {}
+  set reached {}
+  set partitions [lmap inst [macros] { box_of [$inst getBBox] }]
+  foreach name {VDD VSS} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      lappend faults "no net $name"
+      continue
+    }
+    set layers {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          if {[[$via getBottomLayer] getName] ne "M6"} continue
+          set center [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+          foreach partition $partitions {
+            lassign $partition x0 y0 x1 y1
+            lassign $center x y
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { dict incr reached "$name $partition" }
+          }
+          continue
+        }
+        if {[microns [expr {max([$box getDX], [$box getDY])}]] < 1.0} continue
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+    set layers [lsort [dict keys $layers]]
+    if {$layers ne [lsort $::supply_layers]} { lappend faults "$name on [join $layers /]" }
+    lappend found "$name [join $layers /]"
+  }
+  set missed [expr {2 * [llength $partitions] - [dict size $reached]}]
+  if {$missed} { lappend faults "$missed partition supplies without M6 to M7 vias" }
+  set text "[join $found {, }] (asked [join $::supply_layers /]), M6 to M7 vias on\
+    [dict size $reached] of [expr {2 * [llength $partitions]}] partition supplies"
+  foreach fault [lrange $faults 0 2] { append text "; $fault" }
+  list [expr {![llength $faults]}] $text
+}
+
 puts "floorplan and scan of $design in $::env(INPUT_DB)"
-item utilization check_utilization
-item halos check_halos
-item pins check_pins
-item macros check_macros
-item scan check_scan
-item layers check_layers
-item supplies check_supplies
+if {![info exists floorplan_checks]} {
+  set floorplan_checks {utilization halos pins macros scan layers supplies}
+}
+foreach name $floorplan_checks {
+  item $name check_$name
+}
 
 if {$failures} {
-  puts "FAIL: $failures of 7 checks"
+  puts "FAIL: $failures of [llength $floorplan_checks] checks"
   exit 1
 }
-puts "PASS: 7 checks"
+puts "PASS: [llength $floorplan_checks] checks"

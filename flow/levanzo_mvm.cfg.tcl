@@ -21,8 +21,10 @@ set control_width 60.0
 set fence_density 0.5
 
 # routing and grid
+set top_layer M7
 set signal_layers M2-M7
 set clock_layers M4-M7
+set supply_layers {M1 M2 M5 M6 M7 M8 M9}
 set tap_distance 25
 
 # Ports. South edge, west to east, and west edge, south to north. A group
@@ -75,3 +77,36 @@ set tie_pattern TIE*
 
 # placement
 set place_density 0.62
+
+# Floorplan check. The top's rows lie in the band and the row channel,
+# whose sizes follow from the partitions, the 2,314 south pins and the
+# channel limit rather than from the top's cell area, so they are not held
+# to the partitions' 63%. Placement must leave them between 20 and 50%
+# full: the fences pack their cells at half density, and the tree, hold
+# repair and routing still need the other half near the pins and gates.
+set floorplan_checks {rows channels halos ports macros scan layers grid}
+set row_utilization {0.20 0.50}
+set max_channel 12.0
+set macro_halo $partition_halo
+set scan_chains 160
+set scan_in_bus scan_in
+set scan_out_bus scan_out
+
+# Clock tree, estimated on M5 as in the partition. The partitions' own
+# latency from clock pin to registers, from the partition's tree report
+# with derates, counts into the core skew across both levels, which must stay within
+# 120 ps. Hold is repaired with 15 ps in hand, as in the partition.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 40.0
+set clock_max_core_skew 120.0
+set partition_latency {slow {259.1 318.5} fast {142.9 180.3}}
+set hold_margin 15.0
+set hold_buffer_percent 60
+
+# Routing. A fifth of each layer's capacity is held back for the global
+# routes, and detailed routing starts only when they meet setup and hold
+# to within 30 ps.
+set route_adjustment 0.2
+set route_slack_limit 30.0

@@ -20,7 +20,9 @@ top-abstract: $(abstract_views) $(abstract_lef)
 top_libs     = $(SLOW_LIBS) $(abstract_dir)/$(part_design)_slow.lib
 top_lefs     = $(MACRO_LEFS) $(abstract_lef)
 top_dont_use = $(filter-out DFFASRHQN%,$(DONT_USE))
+top_fast_libs = $(FAST_LIBS) $(abstract_dir)/$(part_design)_fast.lib
 top_views    = DESIGN=$(top_design) THREADS=$(THREADS) SDC=$(call level_sdc,top) SLOW_LIBS="$(top_libs)" \
+               FAST_LIBS="$(top_fast_libs)" \
                MACRO_LEFS="$(top_lefs)" DONT_USE="$(top_dont_use)" \
                SYNTH_DONT_USE="$(filter-out DFFASRHQN%,$(SYNTH_DONT_USE))"
 
@@ -30,12 +32,24 @@ top_floorplan_inputs = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).
                        flow/top_floorplan.tcl flow/top_pins.tcl flow/top_pdn.tcl flow/scan_swap.tcl
 top_place_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
                        flow/top_place.tcl flow/top_scan_stitch.tcl
+top_cts_inputs       = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
+                       flow/top_cts.tcl $(PNR_HOOKS)
+top_route_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
+                       flow/top_route.tcl $(PNR_HOOKS)
+top_final_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
+                       flow/top_finish.tcl flow/merge_gds.py $(PNR_HOOKS) $(part_gds)
 
 top_synth_product     = $(top_dir)/synth/synth.v
 top_floorplan_product = $(top_dir)/floorplan/floorplan.odb
 top_place_product     = $(top_dir)/place/place.odb
 top_floorplan_source  = $(top_synth_product)
 top_place_source      = $(top_floorplan_product)
+top_cts_product       = $(top_dir)/cts/cts.odb
+top_cts_source        = $(top_place_product)
+top_route_product     = $(top_dir)/route/route.odb
+top_route_source      = $(top_cts_product)
+top_final_product     = $(top_dir)/final/final.odb
+top_final_source      = $(top_route_product)
 
 top_synth_command     = $(top_views) STAGE_DIR=$(top_dir)/synth SYNTH_EFFORT=$(SYNTH_EFFORT) RTL="$(top_rtl)" \
                         $(SYNTH_RUN)
@@ -43,6 +57,19 @@ top_floorplan_command = $(top_views) STAGE_DIR=$(top_dir)/floorplan INPUT_NETLIS
                         $(PNR_RUN) flow/top_floorplan.tcl
 top_place_command     = $(top_views) STAGE_DIR=$(top_dir)/place INPUT_DB=$(top_floorplan_product) \
                         $(PNR_RUN) flow/top_place.tcl
+top_cts_command       = $(top_views) STAGE_DIR=$(top_dir)/cts INPUT_DB=$(top_place_product) \
+                        $(PNR_RUN) flow/top_cts.tcl
+top_route_command     = $(top_views) STAGE_DIR=$(top_dir)/route INPUT_DB=$(top_cts_product) \
+                        $(PNR_RUN) flow/top_route.tcl
+top_final_command     = { $(top_views) STAGE_DIR=$(top_dir)/final INPUT_DB=$(top_route_product) \
+                        $(PNR_RUN) flow/top_finish.tcl && $(top_gds_command); }
+
+# The top's GDS takes each partition's cells from the partition's own GDS.
+part_gds        := $(BUILD)/$(part_design)/final/final.gds
+top_gds_command  = $(GDS_RUN) flow/merge_gds.py -rd def_file=$(top_dir)/final/final.def \
+                     -rd out=$(top_dir)/final/final.gds -rd lyt=$(LAYER_MAP) \
+                     -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(top_lefs)" -rd gds="$(CELL_GDS) $(part_gds)" \
+                     -rd allow_empty="$(NO_LAYOUT)"
 
 # run a top stage, keep its log and time, and show the log's tail if it fails
 define run_top_stage
@@ -75,7 +102,7 @@ endef
 
 $(top_dir)/synth/inputs.sha256: | $(abstract_views) $(abstract_lef)
 
-$(foreach stage,synth floorplan place,$(eval $(call top_stage_rules,$(stage))))
+$(foreach stage,synth floorplan place cts route final,$(eval $(call top_stage_rules,$(stage))))
 
 # placed picture, and the early sign-off on the placed layout
 top_picture := runs/$(top_design)_placed.png
@@ -86,3 +113,18 @@ top-picture: $(top_place_product)
 
 top-early: $(top_place_product)
 	signoff run signoff/$(top_design).toml -j $(THREADS) --early $(top_dir)/place/place.def --out $(BUILD)/signoff_early_top
+
+# floorplan and scan of the placed top against its settings and the partitions' plan
+.PHONY: top-check
+top-check: $(top_place_product)
+	@$(call check_floorplan,$(top_design),$(top_place_product)) > $(top_dir)/place/check.log 2>&1; \
+	  status=$$?; sed -n '/^floorplan and scan/,$$p' $(top_dir)/place/check.log; \
+	  if [ $$status -ne 0 ]; then grep -q '^FAIL\|^PASS' $(top_dir)/place/check.log || tail -5 $(top_dir)/place/check.log; fi; \
+	  exit $$status
+
+# routed picture
+top_routed_picture := runs/$(top_design)_routed.png
+
+.PHONY: top-routed-picture
+top-routed-picture: $(top_final_product)
+	DEF=$(top_dir)/final/final.def PICTURE=$(top_routed_picture) MACRO_LEFS="$(top_lefs)" $(IMAGE_RUN) flow/top_picture.tcl

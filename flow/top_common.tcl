@@ -10,8 +10,18 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
+# the slow corner alone, or slow and fast where a stage sets corners
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # design: the netlist for the first stage, else the previous checkpoint
@@ -31,6 +41,43 @@ source $::env(WIRE_RC)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(DONT_USE)
+
+# options that only the tool of the step takes, from its hook file
+proc step_options {step} {
+  return {}
+}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
+# Extraction reaches timing through a SPEF read at each corner. The
+# constraints are read again on the extracted tree, for budgets against its
+# mean arrival, and the SPEF after them.
+proc read_wires {file} {
+  foreach corner $::corners {
+    read_spef -corner $corner $file
+  }
+}
+
+proc extract_wires {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::stage_dir/$name.spef
+  read_wires $::stage_dir/$name.spef
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_wires $::stage_dir/$name.spef
+}
+
+# worst setup and hold at each corner of the session, added to the stage's summary
+proc report_corners {name {extra ""}} {
+  set summary [open $::stage_dir/$name.summary.rpt a]
+  foreach corner $::corners {
+    puts $summary [format "%-5s setup wns %.1f ps, hold wns %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  if {$extra ne ""} { puts $summary $extra }
+  close $summary
+}
 
 proc microns {dbu} {
   expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}

@@ -6,3 +6,7 @@ date,design,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizati
 2026-12-22,mvm_partition,clock tree on M5 with 30 ps skew bound,cts,17.0,0.0,14.9,,,4393,69.3,hold at FF; 1891 hold buffers; registers 259.1 to 318.5 ps at SS
 2026-12-22,mvm_partition,global and detailed route,route,10.8,0.0,13.0,0,0,4457,70.3,extracted; global route +9.1 / +7.4 ps before repair; 684 hold buffers
 2026-12-22,mvm_partition,fill GDS and views,final,10.8,0.0,13.0,0,0,4457,70.3,signoff slack and electrical passed: setup +13.7 ps (SS) hold +12.1 ps (FF)
+2026-12-22,levanzo_mvm,clock tree with default hold buffer limit,cts,-203.8,-1449.2,-65.3,,,6754,30.6,hold at FF; SS hold -111.3; hold repair stopped at its default buffer limit after 7220; skew over both levels 139.0 ps at SS derated
+2026-12-22,levanzo_mvm,clock tree with gate copies,cts,-207.2,-4545.8,-57.1,,,6879,31.1,hold at FF; SS hold -106.4; clock gates copied beside their registers; skew over both levels 101.2 ps SS and 71.1 ps FF nominal
+2026-12-22,levanzo_mvm,clock tree with hold buffers up to 60% and fences dropped,cts,-211.9,-2251.2,2.2,,,7666,34.7,hold at FF; SS hold +12.5; 17233 hold buffers; skew over both levels 94.5 ps SS and 71.4 ps FF nominal; setup misses on clock gate enables
+2026-12-22,levanzo_mvm,global route,route,-188.4,-3726.7,-34.5,902,,7666,34.7,902 tracks over the capacity less a fifth and none short of tracks; stopped before detailed route (limit 30 ps)

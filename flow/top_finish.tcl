@@ -1,0 +1,17 @@
+set corners {slow fast}
+set clock_tree_built 1
+source flow/top_common.tcl
+
+set_propagated_clock [all_clocks]
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# database, DEF and netlist ahead of extraction, which drops the router's patches
+write_stage final
+write_verilog $stage_dir/final.v
+
+extract_wires final
+report_stage final
+report_corners final
