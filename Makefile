@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
+include tools/sim4.mk
 include flow/asap7.mk
 
 BUILD := build

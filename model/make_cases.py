@@ -34,6 +34,8 @@ FRAMES = [
     ("large_pol_shift", 0xA00A, 0, 0, 0, 32767, 12000, 44, ("fit", 0), False),
     ("two_sensor_saturate", 0xB00B, 1, 0, 0, 32768, 32768, ("fit", -2), ("fit", -2), False),
     ("unrounded_cmd", 0xC00C, 0, 15, 15, 3, 12, 0, 0, True),
+    ("pol_shift_45", 0xD00D, 0, 0, 0, 32767, 12000, 45, ("fit", 0), False),
+    ("cmd_shift_50", 0xE00E, 0, 0, 0, 32767, 12000, ("fit", 0), 50, False),
 ]
 
 TARGET = 1 << 14

@@ -4,7 +4,7 @@ module levanzo_mvm_tb;
   import mvm_pkg::*;
 
   // frame pool layout, written by model/make_cases.py
-  localparam int POOL_FRAMES = 12;
+  localparam int POOL_FRAMES = 14;
   localparam int FRAME_WORDS = 16 + 512 + 4096 + 512;
   localparam int A_BASE = 16;
   localparam int S_BASE = 16 + 512;
@@ -854,12 +854,83 @@ module levanzo_mvm_tb;
     endcase
   endfunction
 
+  // TAP reference, which follows the state, both shift registers, the instruction and the BIST
+  // request, and predicts tdo at every rising tck edge
+  logic [3:0] tap_ir_shift = '0;
+  logic [3:0] tap_instruction_model = IR_IDCODE;
+  logic [BIST_STATUS_BITS-1:0] tap_dr_shift = '0;
+  logic [BIST_STATUS_BITS-1:0] tap_dr_known = '0;
+  bit tap_ir_known = 0;
+  logic tap_request = 0;
+  bit tap_status_zero = 0;
+  logic [31:0] tap_arcs = '0;
+
+  function automatic int tap_dr_length(logic [3:0] code);
+    case (code)
+      IR_IDCODE: return 32;
+      IR_BIST_STATUS: return BIST_STATUS_BITS;
+      default: return 1;
+    endcase
+  endfunction
+
   always @(posedge tck or negedge trst_n) begin : tap_monitor
+    int length;
+    logic expected;
+    bit known;
     if (!trst_n) begin
       tap_state = TLR;
+      tap_instruction_model = IR_IDCODE;
+      tap_request = 0;
     end else begin
-      if (tap_checks && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
-        report($sformatf("tdo=%b outside Shift-DR and Shift-IR (state %s)", tdo, tap_state.name()));
+      // tdo from the falling edge before
+      known = 1;
+      expected = 1'b0;
+      if (tap_state == SHIFT_IR) begin
+        known = tap_ir_known;
+        expected = tap_ir_shift[0];
+      end else if (tap_state == SHIFT_DR) begin
+        known = tap_dr_known[0];
+        expected = tap_dr_shift[0];
+      end
+      if (tap_checks && known && tdo !== expected)
+        report($sformatf("tdo=%b in state %s, expected %b (instruction %04b)", tdo, tap_state.name(), expected,
+                         tap_instruction_model));
+
+      // registers
+      length = tap_dr_length(tap_instruction_model);
+      case (tap_state)
+        TLR: begin
+          tap_instruction_model = IR_IDCODE;
+          tap_request = 0;
+        end
+        CAP_IR: begin
+          tap_ir_shift = 4'b0001;
+          tap_ir_known = 1;
+        end
+        SHIFT_IR: tap_ir_shift = {tdi, tap_ir_shift[3:1]};
+        UPD_IR: tap_instruction_model = tap_ir_shift;
+        CAP_DR: begin
+          tap_dr_shift = '0;
+          tap_dr_known = '1;
+          case (tap_instruction_model)
+            IR_IDCODE: tap_dr_shift[31:0] = IDCODE;
+            IR_BIST_CTRL: tap_dr_shift[0] = tap_request;
+            IR_BIST_STATUS: if (!tap_status_zero) tap_dr_known = '0;
+            default: ;
+          endcase
+        end
+        SHIFT_DR: begin
+          for (int i = 0; i < length - 1; i++) begin
+            tap_dr_shift[i] = tap_dr_shift[i + 1];
+            tap_dr_known[i] = tap_dr_known[i + 1];
+          end
+          tap_dr_shift[length - 1] = tdi;
+          tap_dr_known[length - 1] = 1;
+        end
+        UPD_DR: if (tap_instruction_model == IR_BIST_CTRL) tap_request = tap_dr_shift[0];
+        default: ;
+      endcase
+      tap_arcs[2 * int'(tap_state) + int'(tms)] = 1'b1;
       tap_state = tap_next(tap_state, tms);
     end
   end
@@ -915,6 +986,70 @@ module levanzo_mvm_tb;
     logic [127:0] data_out;
     tap_dr(32, '0, data_out);
     expect_value($sformatf("IDCODE %s", when), data_out[31:0], IDCODE);
+  endtask
+
+  // tms for the next step of a shortest path
+  function automatic logic tap_toward(tap_state_t from, tap_state_t target);
+    int distance [16];
+    int through;
+    foreach (distance[s]) distance[s] = s == int'(target) ? 0 : 99;
+    repeat (16) begin
+      for (int s = 0; s < 16; s++) begin
+        for (int b = 0; b < 2; b++) begin
+          through = distance[int'(tap_next(tap_state_t'(s), b[0]))] + 1;
+          if (through < distance[s]) distance[s] = through;
+        end
+      end
+    end
+    return distance[int'(tap_next(from, 1'b0))] < distance[int'(from)] ? 1'b0 : 1'b1;
+  endfunction
+
+  int unsigned random_tdi = 5;
+
+  // the reference state is read just after the rising edge that set it
+  task automatic tap_go(input tap_state_t target);
+    logic ignored;
+    #1;
+    while (tap_state != target) begin
+      tap_step(tap_toward(tap_state, target), 1'b1, ignored);
+      #1;
+    end
+  endtask
+
+  // Every arc of the state machine with both tms values, each followed by a short scan that
+  // shows where it led. tdi stays 1, so that both shift registers fill with ones and a scan
+  // that lands in the wrong state shows on tdo.
+  task automatic tap_walk();
+    logic ignored;
+    tap_arcs = '0;
+    for (int source = 0; source < 16; source++) begin
+      for (int mode_select = 0; mode_select < 2; mode_select++) begin
+        tap_go(tap_state_t'(source));
+        tap_step(mode_select[0], 1'b1, ignored);
+        tap_go((source + mode_select) % 2 ? SHIFT_IR : SHIFT_DR);
+        repeat (5) tap_step(0, 1'b1, ignored);
+      end
+    end
+    #1;
+    if (tap_arcs !== '1) report($sformatf("TAP walk: arcs not taken %b", ~tap_arcs));
+  endtask
+
+  // each data register shifted past its length
+  logic [3:0] length_codes [5] = '{IR_IDCODE, IR_BIST_STATUS, IR_BIST_CTRL, IR_BYPASS, 4'b0100};
+
+  task automatic tap_lengths();
+    logic [127:0] data_in;
+    logic [127:0] data_out;
+    int length;
+    tap_go(RTI);
+    foreach (length_codes[i]) begin
+      for (int word = 0; word < 4; word++) data_in[32 * word +: 32] = next_random(random_tdi);
+      tap_instruction(length_codes[i]);
+      length = tap_dr_length(length_codes[i]);
+      tap_dr(length + 12, data_in, data_out);
+      expect_value($sformatf("bits through the data register of instruction %04b", length_codes[i]),
+                   data_out[length +: 12], data_in[11:0]);
+    end
   endtask
 
   task automatic tck_stop();
@@ -1219,13 +1354,13 @@ module levanzo_mvm_tb;
     end_ns = $realtime;
     $display("FIGURE idle_start_ns %0.3f", start_ns);
     $display("FIGURE idle_end_ns %0.3f", end_ns);
-    write_ctrl(ctrl_for(11));
+    write_ctrl(ctrl_for(12));
     wait_cycles(400);
-    plan.push_back(11);
+    plan.push_back(12);
     wait_frame(1);
     check_latency(1);
     check_reg("FRAMES", ADDR_FRAMES, 2);
-    check_reg("ACTIVE", ADDR_ACTIVE, ctrl_for(11) & COPY_FIELDS);
+    check_reg("ACTIVE", ADDR_ACTIVE, ctrl_for(12) & COPY_FIELDS);
   endtask
 
   task automatic test_stalls();
@@ -1862,6 +1997,9 @@ module levanzo_mvm_tb;
     // Update-DR falls up to 27 cycles after its rising edge; add the synchronizer and the polling read
     if (cycles > 64 + 10 * 256 + 16 + 27 + 4 + 16)
       report($sformatf("BIST took %0d cycles from the request", cycles));
+    // March C- makes ten passes over 256 words, one access a cycle
+    if (cycles < 10 * 256)
+      report($sformatf("BIST done only %0d cycles after the request", cycles));
     $display("BIST done %0d cycles after the request", cycles);
   endtask
 
@@ -1924,6 +2062,51 @@ module levanzo_mvm_tb;
     check_reg("STATUS", ADDR_STATUS, 0);
   endtask
 
+  // one faulty macro, numbered 10p + m in +fault_macro, while the SRAM models take the fault
+  // itself from +sram_fault
+  task automatic check_bist_fault(input string when, input int macro);
+    logic [BIST_STATUS_BITS-1:0] status;
+    logic [31:0] register;
+    logic [10*PARTITIONS-1:0] expected;
+    expected = '0;
+    expected[macro] = 1'b1;
+    read_reg(ADDR_STATUS, register);
+    expect_value({"STATUS ", when}, register, 32'h1A);
+    bist_status_tap(status);
+    expect_value({"BIST_STATUS flags ", when}, status[3:0], 4'b0110);
+    if (status[BIST_STATUS_BITS-1:4] !== expected)
+      report($sformatf("BIST_STATUS fail bits %s: expected macro %0d alone, seen %b", when, macro,
+                       status[BIST_STATUS_BITS-1:4]));
+  endtask
+
+  task automatic test_bist_fault();
+    int macro;
+    int cycles;
+    logic [BIST_STATUS_BITS-1:0] status;
+    macro = -1;
+    void'($value$plusargs("fault_macro=%d", macro));
+    if (macro < 0 || macro >= 10 * PARTITIONS) begin
+      report("+fault_macro=N with N from 0 to 79 is needed");
+      end_run();
+    end
+    start_up(1);
+
+    bist_request(1, 1);
+    wait_bist_done(tap_update_cycle, cycles);
+    check_bist_fault("after the first run", macro);
+
+    // results clear with the core reset, and a second run finds the same macro
+    bist_request(0, 0);
+    core_reset(16);
+    wait_cycles(8);
+    check_reg("STATUS after the core reset", ADDR_STATUS, 0);
+    bist_status_tap(status);
+    if (status !== '0) report($sformatf("BIST_STATUS after the core reset: %b", status));
+    bist_request(1, 1);
+    wait_bist_done(tap_update_cycle, cycles);
+    check_bist_fault("after the second run", macro);
+  endtask
+
   logic [3:0] bypass_codes [6] = '{IR_BYPASS, 4'b0000, 4'b0010, 4'b0111, 4'b1010, 4'b1110};
 
   task automatic test_tap_reset();
@@ -1937,6 +2120,19 @@ module levanzo_mvm_tb;
     tck_start();
     tap_steps(0, 1);
     tap_check_idcode("after trst_n at power-up");
+
+    // every arc and register length, the core held in reset so that BIST_CTRL updates start nothing
+    core_rst_n = 0;
+    wait_cycles(8);
+    tap_status_zero = 1;
+    tap_walk();
+    tap_lengths();
+    tap_go(TLR);
+    tap_steps(0, 1);
+    tap_status_zero = 0;
+    core_rst_n = 1;
+    wait_cycles(200);
+    check_reg("STATUS after the TAP walk", ADDR_STATUS, 0);
 
     // IDCODE shifts 32 bits, then the bits shifted in
     tap_instruction(IR_IDCODE);
@@ -2007,9 +2203,9 @@ module levanzo_mvm_tb;
     wait_cycles(4);
     check_reg("STATUS after the core reset", ADDR_STATUS, 0);
 
-    // a frame runs after all of it
-    plan = '{2};
-    write_ctrl(ctrl_for(2));
+    // a frame runs after all of it, with a command shift that clears every command
+    plan = '{13};
+    write_ctrl(ctrl_for(13));
     wait_frame(0);
     wait_cycles(40);
     check_reg("FRAMES", ADDR_FRAMES, 1);
@@ -2032,6 +2228,7 @@ module levanzo_mvm_tb;
       "boundary": run_limit_ns = 250000.0;
       "axi": run_limit_ns = 20000.0;
       "bist": run_limit_ns = 200000.0;
+      "bist_fault": run_limit_ns = 40000.0;
       "tap_reset": run_limit_ns = 150000.0;
       default: begin
         report($sformatf("unknown test %s", test_name));
@@ -2049,6 +2246,7 @@ module levanzo_mvm_tb;
       "boundary": test_boundary();
       "axi": test_axi();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "tap_reset": test_tap_reset();
       default: ;
     endcase
