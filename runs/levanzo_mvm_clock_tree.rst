@@ -192,3 +192,48 @@ routed picture. The sign-off slack, electrical and clocks items were not run, si
 is no routed top. The tree's path along the band and up the channels was not inspected
 beyond the arrivals above. The partitions' register latency in the skew figures comes from
 their tree stage with derates, also where the top's arrivals are nominal.
+
+After the register-fed gate enables
+-----------------------------------
+
+The RTL then took every top clock-gate enable from registers (commit "Take every top
+clock-gate enable from registers"). ``make top-route`` rebuilt synthesis, floorplan,
+placement and the tree, and stopped again after global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, SS
+     - Setup TNS, SS
+     - Hold WNS
+   * - clock tree, before
+     - -211.9 ps
+     - -2,251 ps
+     - +2.2 ps (FF)
+   * - clock tree, after
+     - -57.5 ps
+     - -844.4 ps
+     - +1.2 ps (FF)
+   * - global route, after
+     - -114.3 ps
+     - 
+     - -41.0 ps (FF)
+
+The failing paths at global route fall in four groups:
+
+- Core status into the AXI read data (-114 to -80 ps): ``u_frame_seq`` and ``u_reduce_out``
+  counters and copies feed the read multiplexer of ``u_axi_regs`` at the west end of the band,
+  about 280 um away, in one core-to-AXI cycle of 740.7 ps. A core-clock snapshot register
+  beside ``u_axi_regs`` would leave that cycle to the multiplexer alone.
+- Clock-gate enables from registers that stand far from their gate (-74 to -29 ps):
+  ``core_reset_q`` to the sequencer gate, ``valid_return[1]`` to the reduction gate, the
+  reset synchronizer to the vector gate, ``two_sensor_q`` to slices 5 and 7. Each gate is
+  clocked about 230 ps before its registers. An enable flop beside each gate, loaded a cycle
+  early as the root gates already do, would remove these.
+- The reduction adders and the output buffer (-48 to -16 ps), including cmd_ready into the
+  buffer's output register.
+- Hold at the stream, applied and return ports (-41 ps), which the hold repair of the route
+  stage has not yet run on.
+
+Not done: detailed routing, the finish, the top's GDS and the routed picture.
