@@ -57,3 +57,18 @@ Causes and fixes:
 
 The power and drop figures rest on the fakeram Liberty, which is a typical-only view, so they
 are estimates.
+
+Second whole run
+----------------
+
+With those fixes and the bench's two BIST fault runs, ``signoff run
+signoff/mvm_partition.toml --record`` on the same routed partition ended::
+
+    SIGNOFF PASS mvm_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels,
+    goals, faults, record
+
+gatesim passed 24 of 24 runs on the synthesized and the final netlist from three random starts
+and from all ones, equiv proved the final netlist against the synthesized one, and rtl rests
+577 of 13,004 compare points (the lanes' partial products) on 20,000 random cycles. The run
+wrote the first rows of runs/signoff.csv. The top has had no whole run yet, so the partition's
+pass says nothing of the top's timing across the partition boundary.

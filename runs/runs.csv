@@ -10,3 +10,6 @@ date,design,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizati
 2026-12-22,levanzo_mvm,clock tree with gate copies,cts,-207.2,-4545.8,-57.1,,,6879,31.1,hold at FF; SS hold -106.4; clock gates copied beside their registers; skew over both levels 101.2 ps SS and 71.1 ps FF nominal
 2026-12-22,levanzo_mvm,clock tree with hold buffers up to 60% and fences dropped,cts,-211.9,-2251.2,2.2,,,7666,34.7,hold at FF; SS hold +12.5; 17233 hold buffers; skew over both levels 94.5 ps SS and 71.4 ps FF nominal; setup misses on clock gate enables
 2026-12-22,levanzo_mvm,global route,route,-188.4,-3726.7,-34.5,902,,7666,34.7,902 tracks over the capacity less a fifth and none short of tracks; stopped before detailed route (limit 30 ps)
+2026-12-22,levanzo_mvm,register-fed gate enables,place,30.2,0.0,-12.7,,,6564,29.7,ideal clocks; hold left to the tree stage
+2026-12-22,levanzo_mvm,register-fed gate enables,cts,-57.5,-844.4,1.2,,,7719,34.9,hold at FF; status into AXI read data and far gate enables remain
+2026-12-22,levanzo_mvm,register-fed gate enables,route,-114.3,,-41.0,,,7719,34.9,global route only; stopped before detailed route (limit 30 ps)

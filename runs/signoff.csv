@@ -1,0 +1,23 @@
+name,figure,value
+mvm_partition,bench_half_end_ns,60357
+mvm_partition,bench_half_latency_cycles,18971
+mvm_partition,bench_half_start_ns,46299.5
+mvm_partition,bench_idle_end_ns,35786.2
+mvm_partition,bench_idle_start_ns,32813.3
+mvm_partition,bench_lanes,14
+mvm_partition,bench_latency_cycles,18971
+mvm_partition,bench_power_end_ns,65253.6
+mvm_partition,bench_power_start_ns,51196.1
+mvm_partition,bench_row_groups,37
+mvm_partition,cell_area_um2,4400.97
+mvm_partition,core_area_um2,13865.5
+mvm_partition,die_area_um2,14381.7
+mvm_partition,excepted_endpoints,0
+mvm_partition,exceptions,7
+mvm_partition,hold_slack_ns,0.012106
+mvm_partition,period_ns,0.7407
+mvm_partition,power_mw,58.8823
+mvm_partition,setup_slack_ns,0.013731
+mvm_partition,synth_cells,26776
+mvm_partition,timed_endpoints,26796
+mvm_partition,wire_length_um,178519
