@@ -76,3 +76,22 @@ mutants at the top, the flow at full size through placement at both levels, the 
 scan checks and `signoff run --early` on each placed layout, and ends on a line
 `ci: N passed, M failed`. build/ may be a link to a cache folder; every result is rebuilt from
 the committed files.
+
+## Known weaknesses
+
+- Mutants that no port shows: at the top, a partition's vec_slope_ready one cycle late (the
+  top's slope hold-off covers it, and the pacing of slopes is not specified), a partition's BIST
+  engine running on after its pass or reporting done early (the top gathers fail bits once all
+  eight are done), and the stream_ready reset term (visible only with a reset shorter than a
+  cycle). In the partition, the drain's last-row bit, the bank-1 address priority and three
+  reset terms that later logic clears. Two further survivors were judged equivalent.
+- The partial clear of CTRL by an asynchronous axi_rst_n cannot be shown in simulation. The fix
+  rests on the synchronous reset structure, which the crossing check reads in the netlist.
+- The top's slope hold-off is global, so slope beats arrive at most one in seven cycles.
+- The top's unit clock-gate enables come from registers that stand far from their gates, and
+  the core status reaches the AXI read data across the band in one cycle. Both fail setup after
+  the top's tree (runs/levanzo_mvm_clock_tree.rst).
+- The top's stage scripts repeat parts of the partition's (common set-up, tree, routing,
+  placement and pictures) rather than sharing them.
+- The SRAM clock pins stay on the leaves that the tree builder gives them.
+- Power and drop figures rest on the typical-only fakeram Liberty, so they are estimates.
