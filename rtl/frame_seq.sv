@@ -3,7 +3,6 @@ module frame_seq
   import top_pkg::*;
 (
   input  logic core_clk,
-  input  logic core_reset,
   input  logic core_reset_n_sync,
   input  logic test_mode,
 
@@ -35,12 +34,14 @@ module frame_seq
   output logic boundary,
   output logic frame_fresh,
   output logic frame_active,
-  output logic sequence_enable,
+  output logic sequence_request,
   output logic reduce_window,
   output logic two_sensor,
   output logic [5:0] pol_shift,
   output logic [5:0] cmd_shift,
   output logic [PARTITIONS-1:0] partition_active,
+  output logic [PARTITIONS-1:0] partition_active_next,
+  output logic stream_ready_ahead,
   output logic product_started,
   output logic stream_accept,
   output logic [BEAT_BITS-1:0] stream_beats,
@@ -109,25 +110,33 @@ module frame_seq
   logic room_frame;
   logic room_product;
   logic stream_ready_next;
+  logic two_sensor_next;
 
   assign held = hold | hold_enter;
 
+  // own copy of the core reset, placed beside this unit's clock gates
+  logic reset_q;
+
+  always_ff @(posedge core_clk) begin
+    reset_q <= ~core_reset_n_sync;
+  end
+
   // frame boundary
-  assign boundary = run & ~frame_active_q & ~held & ~core_reset & applied_valid;
+  assign boundary = run & ~frame_active_q & ~held & ~reset_q & applied_valid;
 
   // gate enables come from registers alone, because the gate is clocked
   // well before its registers and a port input arrives late in the cycle
-  assign sequence_enable = core_reset | frame_active_q | (run & ~held) | hold | cmd_pending | cmd_pop_q;
+  assign sequence_request = frame_active_q | (run & ~held) | hold | cmd_pending | cmd_pop_q;
 
   clock_gate u_sequence_gate (
     .clk(core_clk),
-    .enable(sequence_enable),
+    .enable(reset_q | sequence_request),
     .test_enable(test_mode),
     .gclk(sequence_clk)
   );
 
   always_ff @(posedge sequence_clk) begin
-    if (core_reset) begin
+    if (reset_q) begin
       frame_active_q <= 1'b0;
       frames_q <= '0;
     end else begin
@@ -138,7 +147,7 @@ module frame_seq
 
   // copies for the frame
   always_ff @(posedge sequence_clk) begin
-    if (core_reset) begin
+    if (reset_q) begin
       two_sensor_q <= 1'b0;
       pol_shift_q <= '0;
       cmd_shift_q <= '0;
@@ -149,11 +158,15 @@ module frame_seq
     end
   end
 
+  assign two_sensor_next = reset_q ? 1'b0 : (boundary ? two_sensor_setting : two_sensor_q);
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : active
     if (p < PARTITIONS / 2) begin : always_on
       assign partition_active[p] = 1'b1;
+      assign partition_active_next[p] = 1'b1;
     end else begin : four_sensor
       assign partition_active[p] = ~two_sensor_q;
+      assign partition_active_next[p] = ~two_sensor_next;
     end
   end
 
@@ -168,7 +181,7 @@ module frame_seq
   assign last_group = ~frame_start_q & last_group_q;
   assign second = ~frame_start_q & second_q;
 
-  assign reduce_window = core_reset | second_q;
+  assign reduce_window = second_q;
   assign started = ~frame_start_q & product_started_q;
 
   // column steps
@@ -180,7 +193,7 @@ module frame_seq
 
   assign buffer_room = reserved_q <= RESERVE_BITS'(BUFFER_COMMANDS) - group_rows;
 
-  assign step_go = frame_active_q & ~held & ~core_reset & (lead != 2'd0) & phase_ok & (~group_end | buffer_room);
+  assign step_go = frame_active_q & ~held & ~reset_q & (lead != 2'd0) & phase_ok & (~group_end | buffer_room);
 
   // bank occupancy, counted in whole blocks
   assign beat_block_end = beats[BANK_BITS-1:0] == '1;
@@ -190,7 +203,7 @@ module frame_seq
   assign stream_accept = stream_valid & stream_ready;
 
   always_ff @(posedge sequence_clk) begin
-    if (core_reset) begin
+    if (reset_q) begin
       beats_q <= '0;
       steps_q <= '0;
       lead_q <= '0;
@@ -223,7 +236,7 @@ module frame_seq
   assign stream_ready_next = ~held & (boundary | (frame_active_q & room_bank & room_frame & room_product));
 
   always_ff @(posedge sequence_clk) begin
-    if (core_reset) begin
+    if (reset_q) begin
       stream_ready_q <= 1'b0;
     end else begin
       stream_ready_q <= stream_ready_next;
@@ -232,11 +245,15 @@ module frame_seq
 
   assign stream_ready = stream_ready_q & core_reset_n_sync;
 
+  // The slice gates take a register of this, one cycle ahead. It covers the
+  // ready of the next cycle whether or not the sequence gate opens.
+  assign stream_ready_ahead = stream_ready_q | (stream_ready_next & ~reset_q);
+
   // reserved buffer places
   assign reserved_grown = reserved_q + ((step_go && group_end) ? group_rows : '0);
 
   always_ff @(posedge sequence_clk) begin
-    if (core_reset) begin
+    if (reset_q) begin
       cmd_pop_q <= 1'b0;
       reserved_q <= '0;
     end else begin
@@ -283,19 +300,19 @@ module frame_seq
   assign frames = frames_q;
 
   // bank rule at the decision point
-  step_into_complete_block : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
+  step_into_complete_block : assert property (@(posedge core_clk) disable iff (reset_q !== 1'b0 || core_reset_n_sync !== 1'b1)
     !step_go || steps[BEAT_BITS-1:BANK_BITS] < beats[BEAT_BITS-1:BANK_BITS]);
 
-  beat_within_one_block : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
+  beat_within_one_block : assert property (@(posedge core_clk) disable iff (reset_q !== 1'b0 || core_reset_n_sync !== 1'b1)
     !stream_accept || beats[BEAT_BITS-1:BANK_BITS] <= steps[BEAT_BITS-1:BANK_BITS] + BLOCK_BITS'(1));
 
-  beat_outside_read_bank : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
+  beat_outside_read_bank : assert property (@(posedge core_clk) disable iff (reset_q !== 1'b0 || core_reset_n_sync !== 1'b1)
     !(stream_accept && step_go) || beats[BANK_BITS] != steps[BANK_BITS]);
 
-  beat_within_product_limit : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
+  beat_within_product_limit : assert property (@(posedge core_clk) disable iff (reset_q !== 1'b0 || core_reset_n_sync !== 1'b1)
     !stream_accept || second || beats < BEAT_BITS'(PRODUCT_BEATS + BANK_WORDS));
 
   no_stream_beat_in_reset : assert property (@(posedge core_clk)
-    !((core_reset !== 1'b0 || core_reset_n_sync !== 1'b1) && stream_accept === 1'b1));
+    !((reset_q !== 1'b0 || core_reset_n_sync !== 1'b1) && stream_accept === 1'b1));
 
 endmodule

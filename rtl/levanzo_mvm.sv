@@ -66,7 +66,9 @@ module levanzo_mvm
   logic boundary;
   logic frame_fresh;
   logic frame_active;
-  logic sequence_enable;
+  logic sequence_request;
+  logic stream_ready_ahead;
+  logic [PARTITIONS-1:0] partition_active_next;
   logic reduce_window;
   logic two_sensor;
   logic [5:0] pol_shift;
@@ -135,7 +137,6 @@ module levanzo_mvm
 
   frame_seq u_frame_seq (
     .core_clk(core_clk),
-    .core_reset(core_reset),
     .core_reset_n_sync(core_reset_n_sync),
     .test_mode(test_mode),
     .run(run),
@@ -157,12 +158,14 @@ module levanzo_mvm
     .boundary(boundary),
     .frame_fresh(frame_fresh),
     .frame_active(frame_active),
-    .sequence_enable(sequence_enable),
+    .sequence_request(sequence_request),
     .reduce_window(reduce_window),
     .two_sensor(two_sensor),
     .pol_shift(pol_shift),
     .cmd_shift(cmd_shift),
     .partition_active(partition_active),
+    .partition_active_next(partition_active_next),
+    .stream_ready_ahead(stream_ready_ahead),
     .product_started(product_started),
     .stream_accept(stream_accept),
     .stream_beats(stream_beats),
@@ -177,19 +180,19 @@ module levanzo_mvm
 
   stream_in u_stream_in (
     .core_clk(core_clk),
-    .core_reset(core_reset),
+    .core_reset_n_sync(core_reset_n_sync),
     .test_mode(test_mode),
     .stream_data(stream_data),
     .stream_accept(stream_accept),
-    .stream_ready(stream_ready),
     .partition_active(partition_active),
+    .partition_active_next(partition_active_next),
+    .stream_ready_ahead(stream_ready_ahead),
     .mat_valid(mat_valid),
     .mat_data(mat_data)
   );
 
   vector_in u_vector_in (
     .core_clk(core_clk),
-    .core_reset(core_reset),
     .core_reset_n_sync(core_reset_n_sync),
     .test_mode(test_mode),
     .slope_data(slope_data),
@@ -198,7 +201,7 @@ module levanzo_mvm
     .applied_data(applied_data),
     .applied_valid(applied_valid),
     .applied_ready(applied_ready),
-    .sequence_enable(sequence_enable),
+    .sequence_request(sequence_request),
     .boundary(boundary),
     .frame_fresh(frame_fresh),
     .frame_active(frame_active),
@@ -219,7 +222,6 @@ module levanzo_mvm
 
   reduce_out u_reduce_out (
     .core_clk(core_clk),
-    .core_reset(core_reset),
     .core_reset_n_sync(core_reset_n_sync),
     .test_mode(test_mode),
     .psum_valid(psum_valid),

@@ -3,7 +3,6 @@ module reduce_out
   import top_pkg::*;
 (
   input  logic core_clk,
-  input  logic core_reset,
   input  logic core_reset_n_sync,
   input  logic test_mode,
 
@@ -31,9 +30,17 @@ module reduce_out
   localparam int FILL_BITS = bits_for(RING_BEATS);
   localparam int INDEX_BITS = bits_for(ROWS - 1);
 
+  // own copy of the core reset, placed beside this unit's clock gates
+  logic reset_q;
+
+  always_ff @(posedge core_clk) begin
+    reset_q <= ~core_reset_n_sync;
+  end
+
   logic reduce_clk;
   logic buffer_clk;
   logic reduce_enable;
+  logic any_return_q;
   logic buffer_enable;
 
   logic [PARTITIONS-1:0] valid_return [1:RETURN_DEPTH];
@@ -75,8 +82,9 @@ module reduce_out
   logic [63:0] ring_head;
   logic [63:0] out_next;
 
-  // open while partial sums move through the reduction
-  assign reduce_enable = core_reset | reduce_window | (|valid_return[1]) | (|returned_valid) | valid_pair_q | valid_quad_q | valid_total_q | valid_rounded_q | valid_shifted_q;
+  // Open while partial sums move through the reduction. The first return
+  // stage spans the band, so its summary for the gate is a register of its own.
+  assign reduce_enable = reset_q | reduce_window | any_return_q | (|returned_valid) | valid_pair_q | valid_quad_q | valid_total_q | valid_rounded_q | valid_shifted_q;
 
   clock_gate u_reduce_gate (
     .clk(core_clk),
@@ -87,6 +95,7 @@ module reduce_out
 
   // return pipeline and mode mask
   always_ff @(posedge reduce_clk) begin
+    any_return_q <= |psum_valid;
     valid_return[1] <= psum_valid;
     for (int p = 0; p < PARTITIONS; p++) begin
       data_return[1][p] <= (RETURN_DEPTH == 1 && !partition_active[p]) ? '0 : psum_data[p];
@@ -155,14 +164,14 @@ module reduce_out
   end
 
   // pack four commands a beat
-  assign write = valid_shifted_q & ~core_reset & (index_q[1:0] == 2'd3);
+  assign write = valid_shifted_q & ~reset_q & (index_q[1:0] == 2'd3);
 
   assign beat = {command, pack_q};
 
   assign frame_done = write & (index_q == INDEX_BITS'(ROWS - 1));
 
   always_ff @(posedge reduce_clk) begin
-    if (core_reset) begin
+    if (reset_q) begin
       index_q <= '0;
     end else if (valid_shifted_q) begin
       index_q <= index_q + 1'b1;
@@ -187,7 +196,7 @@ module reduce_out
   assign ring_write = write;
   assign ring_read = out_free & ((fill_q != '0) | write);
 
-  assign buffer_enable = core_reset | write | out_valid_q | cmd_pop_q;
+  assign buffer_enable = reset_q | write | out_valid_q | cmd_pop_q;
 
   clock_gate u_buffer_gate (
     .clk(core_clk),
@@ -197,7 +206,7 @@ module reduce_out
   );
 
   always_ff @(posedge buffer_clk) begin
-    if (core_reset) begin
+    if (reset_q) begin
       head_q <= '0;
       tail_q <= '0;
       fill_q <= '0;
@@ -248,13 +257,13 @@ module reduce_out
   assign cmd_data = out_q;
   assign cmd_beats = cmd_beats_q;
 
-  buffer_never_overflows : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
+  buffer_never_overflows : assert property (@(posedge core_clk) disable iff (reset_q !== 1'b0 || core_reset_n_sync !== 1'b1)
     !ring_write || ring_read || fill_q < FILL_BITS'(RING_BEATS));
 
-  partitions_in_lockstep : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
+  partitions_in_lockstep : assert property (@(posedge core_clk) disable iff (reset_q !== 1'b0 || core_reset_n_sync !== 1'b1)
     (returned_valid & partition_active) == (returned_valid[0] ? partition_active : '0));
 
   no_command_in_reset : assert property (@(posedge core_clk)
-    !((core_reset !== 1'b0 || core_reset_n_sync !== 1'b1) && cmd_pop === 1'b1));
+    !((reset_q !== 1'b0 || core_reset_n_sync !== 1'b1) && cmd_pop === 1'b1));
 
 endmodule

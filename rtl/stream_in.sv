@@ -5,13 +5,14 @@ module stream_in
   import top_pkg::FORWARD_DEPTH;
 (
   input  logic core_clk,
-  input  logic core_reset,
+  input  logic core_reset_n_sync,
   input  logic test_mode,
 
   input  logic [STREAM_BITS-1:0] stream_data,
   input  logic stream_accept,
-  input  logic stream_ready,
   input  logic [PARTITIONS-1:0] partition_active,
+  input  logic [PARTITIONS-1:0] partition_active_next,
+  input  logic stream_ready_ahead,
 
   output logic [PARTITIONS-1:0] mat_valid,
   output logic [PARTITIONS-1:0][SLICE_BITS-1:0] mat_data
@@ -19,6 +20,7 @@ module stream_in
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : slice
     logic slice_accept;
+    logic slice_open_q;
     logic slice_enable;
     logic slice_clk;
     logic [FORWARD_DEPTH:1] valid_stage;
@@ -26,8 +28,14 @@ module stream_in
 
     assign slice_accept = stream_accept & partition_active[p];
 
-    // slice clock gate
-    assign slice_enable = core_reset | (stream_ready & partition_active[p]) | (|valid_stage);
+    // The gate's request for the next cycle is registered beside it: a reset,
+    // or a ready for an active slice. The request may be set in a cycle without
+    // a ready, which only clocks the slice once more.
+    always_ff @(posedge core_clk) begin
+      slice_open_q <= ~core_reset_n_sync | (stream_ready_ahead & partition_active_next[p]);
+    end
+
+    assign slice_enable = slice_open_q | (|valid_stage);
 
     clock_gate u_slice_gate (
       .clk(core_clk),

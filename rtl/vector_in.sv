@@ -3,7 +3,6 @@ module vector_in
   import top_pkg::*;
 (
   input  logic core_clk,
-  input  logic core_reset,
   input  logic core_reset_n_sync,
   input  logic test_mode,
 
@@ -15,7 +14,7 @@ module vector_in
   output logic applied_ready,
 
   // frame_seq
-  input  logic sequence_enable,
+  input  logic sequence_request,
   input  logic boundary,
   input  logic frame_fresh,
   input  logic frame_active,
@@ -66,7 +65,8 @@ module vector_in
   logic [127:0] slope_port_q;
   logic [63:0] applied_port_q;
   logic [PARTITIONS-1:0] valid_first_q;
-  logic slope_first_q;
+  // one copy a forwarding column, each driving only its own data select
+  logic [PARTITIONS-1:0] slope_first_q;
   logic [6:0] addr_first_q;
   logic [PARTITIONS-1:0] valid_forward;
   logic vector_enable;
@@ -74,9 +74,16 @@ module vector_in
   assign applied_accept = applied_valid & applied_ready;
   assign slope_accept = slope_valid & slope_ready;
 
+  // own copy of the core reset, placed beside this unit's clock gates
+  logic reset_q;
+
+  always_ff @(posedge core_clk) begin
+    reset_q <= ~core_reset_n_sync;
+  end
+
   clock_gate u_sequence_gate (
     .clk(core_clk),
-    .enable(sequence_enable),
+    .enable(reset_q | sequence_request),
     .test_enable(test_mode),
     .gclk(sequence_clk)
   );
@@ -89,7 +96,7 @@ module vector_in
   assign slope_count_next = slope_count + 1'b1;
 
   always_ff @(posedge sequence_clk) begin
-    if (core_reset) begin
+    if (reset_q) begin
       applied_count_q <= '0;
       slope_count_q <= '0;
     end else begin
@@ -118,7 +125,7 @@ module vector_in
   assign seen_ready = seen_ready_stage[RETURN_DEPTH];
 
   always_ff @(posedge sequence_clk) begin
-    if (core_reset) begin
+    if (reset_q) begin
       holdoff_q <= '0;
     end else if (slope_accept) begin
       holdoff_q <= HOLDOFF_BITS'(SLOPE_HOLDOFF - 1);
@@ -132,7 +139,7 @@ module vector_in
   assign slope_ready_next = ~held & frame_active & product_started & ~slope_accept & (holdoff_q == '0) & (slope_count < slope_total) & seen_ready[slope_target];
 
   always_ff @(posedge sequence_clk) begin
-    if (core_reset) begin
+    if (reset_q) begin
       applied_ready_q <= 1'b0;
       slope_ready_q <= 1'b0;
     end else begin
@@ -147,7 +154,7 @@ module vector_in
   // port registers
   clock_gate u_slope_port_gate (
     .clk(core_clk),
-    .enable(core_reset | slope_ready),
+    .enable(reset_q | slope_ready_q),
     .test_enable(test_mode),
     .gclk(slope_port_clk)
   );
@@ -158,7 +165,7 @@ module vector_in
 
   clock_gate u_applied_port_gate (
     .clk(core_clk),
-    .enable(core_reset | applied_ready),
+    .enable(reset_q | applied_ready_q),
     .test_enable(test_mode),
     .gclk(applied_port_clk)
   );
@@ -168,7 +175,9 @@ module vector_in
   end
 
   // slope and applied routing
-  assign vector_enable = core_reset | slope_ready | applied_ready | (|valid_first_q) | (|valid_forward);
+  // The readys before the reset mask open the gate a little more often than
+  // needed, which keeps the reset synchronizer off the enable.
+  assign vector_enable = reset_q | slope_ready_q | applied_ready_q | (|valid_first_q) | (|valid_forward);
 
   clock_gate u_vector_gate (
     .clk(core_clk),
@@ -180,11 +189,11 @@ module vector_in
   always_ff @(posedge vector_clk) begin
     if (slope_accept) begin
       valid_first_q <= PARTITIONS'(1) << slope_target;
-      slope_first_q <= 1'b1;
+      slope_first_q <= '1;
       addr_first_q <= {slope_count[5:0], 1'b0};
     end else if (applied_accept) begin
       valid_first_q <= partition_active;
-      slope_first_q <= 1'b0;
+      slope_first_q <= '0;
       addr_first_q <= applied_count[6:0];
     end else begin
       valid_first_q <= '0;
@@ -197,7 +206,7 @@ module vector_in
 
     always_ff @(posedge vector_clk) begin
       valid_stage[2] <= valid_first_q[p];
-      vector_stage[2] <= {slope_first_q, addr_first_q, slope_first_q ? slope_port_q : {64'd0, applied_port_q}};
+      vector_stage[2] <= {slope_first_q[p], addr_first_q, slope_first_q[p] ? slope_port_q : {64'd0, applied_port_q}};
       for (int s = 3; s <= FORWARD_DEPTH; s++) begin
         valid_stage[s] <= valid_stage[s-1];
         vector_stage[s] <= vector_stage[s-1];
@@ -214,10 +223,10 @@ module vector_in
   assign applied_beats = applied_count;
   assign slope_beats = slope_count;
 
-  single_vector_beat : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || core_reset_n_sync !== 1'b1)
+  single_vector_beat : assert property (@(posedge core_clk) disable iff (reset_q !== 1'b0 || core_reset_n_sync !== 1'b1)
     !(slope_accept && applied_accept));
 
   no_vector_beat_in_reset : assert property (@(posedge core_clk)
-    !((core_reset !== 1'b0 || core_reset_n_sync !== 1'b1) && (slope_accept === 1'b1 || applied_accept === 1'b1)));
+    !((reset_q !== 1'b0 || core_reset_n_sync !== 1'b1) && (slope_accept === 1'b1 || applied_accept === 1'b1)));
 
 endmodule

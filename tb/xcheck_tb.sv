@@ -181,6 +181,8 @@ module xcheck_tb;
       end
       begin
         axi_write(8'h00, 32'h0015_1501);
+        // away from the clock edge, which every register must see alike
+        @(negedge core_clk);
         applied_valid = 1;
         stream_valid = 1;
         slope_valid = 1;
