@@ -65,8 +65,7 @@ module vector_in
   logic [127:0] slope_port_q;
   logic [63:0] applied_port_q;
   logic [PARTITIONS-1:0] valid_first_q;
-  // one copy a forwarding column, each driving only its own data select
-  logic [PARTITIONS-1:0] slope_first_q;
+  logic slope_first_q;
   logic [6:0] addr_first_q;
   logic [PARTITIONS-1:0] valid_forward;
   logic vector_enable;
@@ -189,25 +188,35 @@ module vector_in
   always_ff @(posedge vector_clk) begin
     if (slope_accept) begin
       valid_first_q <= PARTITIONS'(1) << slope_target;
-      slope_first_q <= '1;
+      slope_first_q <= 1'b1;
       addr_first_q <= {slope_count[5:0], 1'b0};
     end else if (applied_accept) begin
       valid_first_q <= partition_active;
-      slope_first_q <= '0;
+      slope_first_q <= 1'b0;
       addr_first_q <= applied_count[6:0];
     end else begin
       valid_first_q <= '0;
     end
   end
 
+  // Every partition takes the same word, and only the valids differ. One
+  // copy leaves the port registers, so that a single bus runs each way along
+  // the band, and each partition's last stages are its own.
+  logic [VECTOR_BITS-1:0] vector_shared_q;
+
+  always_ff @(posedge vector_clk) begin
+    vector_shared_q <= {slope_first_q, addr_first_q, slope_first_q ? slope_port_q : {64'd0, applied_port_q}};
+  end
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : forward
-    logic [VECTOR_BITS-1:0] vector_stage [2:FORWARD_DEPTH];
+    logic [VECTOR_BITS-1:0] vector_stage [3:FORWARD_DEPTH];
     logic [FORWARD_DEPTH:2] valid_stage;
 
     always_ff @(posedge vector_clk) begin
       valid_stage[2] <= valid_first_q[p];
-      vector_stage[2] <= {slope_first_q[p], addr_first_q, slope_first_q[p] ? slope_port_q : {64'd0, applied_port_q}};
-      for (int s = 3; s <= FORWARD_DEPTH; s++) begin
+      vector_stage[3] <= vector_shared_q;
+      valid_stage[3] <= valid_stage[2];
+      for (int s = 4; s <= FORWARD_DEPTH; s++) begin
         valid_stage[s] <= valid_stage[s-1];
         vector_stage[s] <= vector_stage[s-1];
       end
