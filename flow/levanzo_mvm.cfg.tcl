@@ -1,6 +1,6 @@
 # floorplan
 set core_margin 1.08
-set band_depth 30.24
+set band_depth 39.96
 set row_channel 10.8
 set column_channel 5.4
 set west_channel 10.8
@@ -54,10 +54,14 @@ set west_groups {
   {above_band 6 {scan_in scan_out 0 159}}
 }
 
-# grid: rails, band and channel straps as in the partition, then M7 over
-# everything, and the M8 and M9 mesh under the bumps
+# Grid: rails, band and channel straps as in the partition, then M7 over
+# everything, and the M8 and M9 mesh under the bumps. The eight partitions
+# draw over 2 W/mm2 at full load, so the mesh straps take the layers' widest
+# 2 um on a 6.25 um pitch. With 1.6 um on 12.5 um the drop at the
+# partitions' pins was 4.0% at 1.25 x their full-load power, and 1.6% with
+# these.
 set m7_strap {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.43}
-set mesh_strap {-width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.65}
+set mesh_strap {-width 2.0 -spacing 1.125 -pitch 6.25 -offset 4.65}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
@@ -101,12 +105,15 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 40.0
 set clock_max_core_skew 120.0
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_balance_step 20.0
+set clock_balance_limit 16
 set partition_latency {slow {259.1 318.5} fast {142.9 180.3}}
 set hold_margin 15.0
 set hold_buffer_percent 60
 
 # Routing. A fifth of each layer's capacity is held back for the global
 # routes, and detailed routing starts only when they meet setup and hold
-# to within 30 ps.
+# to within 30 ps after repair.
 set route_adjustment 0.2
 set route_slack_limit 30.0

@@ -128,3 +128,12 @@ top_routed_picture := runs/$(top_design)_routed.png
 .PHONY: top-routed-picture
 top-routed-picture: $(top_final_product)
 	DEF=$(top_dir)/final/final.def PICTURE=$(top_routed_picture) MACRO_LEFS="$(top_lefs)" $(IMAGE_RUN) flow/top_picture.tcl
+
+# Sign-off feeds the top at the bump plan's points. The list is generated
+# from the floorplan and committed, since the configuration is read as it is.
+top_bump_sources := signoff/$(top_design).bumps.toml
+
+.PHONY: top-bumps
+top-bumps: $(top_floorplan_product)
+	python3 scripts/bump_sources.py $(top_dir)/floorplan/bumps.tcl $(top_bump_sources)
+	@git diff --quiet -- $(top_bump_sources) 2>/dev/null || echo "$(top_bump_sources) changed: commit it with the floorplan change"

@@ -79,6 +79,40 @@ proc report_both {name} {
   return $window
 }
 
+# axi_clk is core_clk divided outside the block with rising edges aligned,
+# and its paths to and from the core are timed as synchronous. Its tree is
+# far shallower than the core's, so delay buffers at its root bring its
+# registers to the core registers' mean arrival.
+proc mean_register_arrival {clock corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} continue
+    set arrival [clock_arrival $pin $corner]
+    if {![llength $arrival]} continue
+    lassign $arrival early late
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+set pin_box [[$block findBTerm axi_clk] getBBox]
+set delay_location [list [expr {[$pin_box xCenter] / 1000.0}] [expr {[$pin_box yMax] / 1000.0 + 2.0}]]
+set delay_buffers 0
+while {1} {
+  set shortfall [expr {[mean_register_arrival core_clk slow] - [mean_register_arrival axi_clk slow]}]
+  if {$shortfall < $clock_balance_step || $delay_buffers >= $clock_balance_limit} break
+  insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets -of_objects [get_ports axi_clk]] \
+    -location $delay_location -buffer_name axi_clk_delay
+  incr delay_buffers
+  estimate_parasitics -placement
+}
+foreach corner $corners {
+  puts [format "axi_clk: %d delay buffers, mean register arrival %.1f ps against core_clk's %.1f ps (%s)" \
+    $delay_buffers [mean_register_arrival axi_clk $corner] [mean_register_arrival core_clk $corner] $corner]
+}
+
 set window [report_both clock_pins]
 puts [exec cat $stage_dir/clock_pins.rpt]
 

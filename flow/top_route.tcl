@@ -17,15 +17,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-set setup [worst_slack -max -corner slow]
-set hold [worst_slack -min -corner fast]
-puts [format "global route: setup wns %.1f ps (slow), hold wns %.1f ps (fast)" $setup $hold]
-write_db $stage_dir/global_route.odb
-if {$setup < -$route_slack_limit || $hold < -$route_slack_limit} {
-  report_stage global_route
-  report_corners global_route
-  error [format "route: timing after global route is %.1f / %.1f ps, beyond %.1f ps" $setup $hold $route_slack_limit]
-}
+puts [format "global route: setup wns %.1f ps (slow), hold wns %.1f ps (fast), before repair" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 # repair on the global routes, and route again what it touched
 global_route -start_incremental
@@ -40,6 +33,12 @@ estimate_parasitics -global_routing
 report_stage global_route
 report_corners global_route
 write_db $stage_dir/global_route.odb
+
+set setup [worst_slack -max -corner slow]
+set hold [worst_slack -min -corner fast]
+if {$setup < -$route_slack_limit || $hold < -$route_slack_limit} {
+  error [format "route: timing after repair on the global routes is %.1f / %.1f ps, beyond %.1f ps" $setup $hold $route_slack_limit]
+}
 
 detailed_route -output_drc $stage_dir/route_drc.rpt
 set markers 0

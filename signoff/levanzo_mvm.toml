@@ -1,4 +1,4 @@
-include = "signoff/levanzo_mvm.limits.toml"
+include = ["signoff/levanzo_mvm.limits.toml", "signoff/levanzo_mvm.bumps.toml"]
 design = "design.json"
 patience = 3
 
