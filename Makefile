@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include tools/sim4.mk
+include tools/equiv.mk
 include flow/asap7.mk
 
 BUILD := build
@@ -170,6 +171,10 @@ part-timing:
 	done; done
 
 include flow/top.mk
+
+# the project's own checks across the levels
+include flow/flat.mk
+include flow/checks.mk
 
 .PHONY: FORCE clean-part clean-top
 FORCE:
