@@ -327,9 +327,11 @@ bits under the lane column that reads them (0.02 to 0.23 and 0.84 to 0.98 of the
 the control, vector and result ports in the middle (0.40 to 0.66).
 
 Top. The partitions stand in two rows of four with 6.8 um column channels and a 10.8 um row
-channel, above a 30.24 um band of top logic. Column c holds partition 2c in the south row and
-2c + 1 in the north row, above stream slices 2c and 2c + 1. The die is 562.79 x 259.20 um
-(2.17:1). Fences hold each column's stream port registers over their pins, the sequencer,
+channel, above a 39.96 um band of top logic. Column c holds partition 2c in the south row and
+2c + 1 in the north row, above stream slices 2c and 2c + 1. The die is 562.79 x 268.92 um
+(2.09:1). The partition's outline was set for a 30 um band, and the band was then deepened by
+10 um, because the horizontal wires of the middle of the band overflowed global routing at 30
+um. Fences hold each column's stream port registers over their pins, the sequencer,
 vector control and output buffer at the middle, AXI, TAP and BIST control at the west end,
 each partition's root clock gate and enable flop under its clock pin, and the north row's last
 forwarding and first return stages in the row channel. The top routes signals on M2 to M7, so
@@ -360,8 +362,10 @@ top, because the two drops add. Each SRAM draws 2.0 mW (256x64) or 1.2 mW (128x6
 accessed every cycle and 0.05 mW when disabled.
 
 A partition carries M1 rails and M5 and M6 straps, and its M6 straps are its supply pins. The
-top adds M7 straps joined to the partitions' M6 pins, and an M8 and M9 mesh under 60 bumps on
-a 50 um grid, VDD and VSS alternating in both directions. The M6 to M7 vias use a 0.078 um
+top adds M7 straps joined to the partitions' M6 pins, and an M8 and M9 mesh of 2 um straps on a
+6.25 um pitch under 72 bumps on a 50 um grid, VDD and VSS alternating in both directions. The
+partitions draw over 2 W/mm2 of the top's area at full load, and with 1.6 um straps on a 12.5
+um pitch the drop at their pins was twice the top's share. The M6 to M7 vias use a 0.078 um
 cut pitch and the M8 to M9 vias 0.114 um.
 
 Latency

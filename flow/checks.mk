@@ -5,9 +5,11 @@ GATED_MIN_PCT := 95
 SLVT_MAX_PCT  := 25
 IDLE_MAX_PCT  := 15
 HALF_MAX_PCT  := 58
+# The drop limit is 3% at 1.25 x full load, shared between the levels as
+# 0.4% and 2.0% of the 2.4% at full load, so 0.5% and 2.5% at 1.25 x.
 IR_SCALE      := 1.25
-IR_PART_PCT   := 0.4
-IR_TOP_PCT    := 2.0
+IR_PART_PCT   := 0.5
+IR_TOP_PCT    := 2.5
 
 # SRAM power in mW, accessed on every cycle and disabled
 SRAM_MW     := fakeram_256x64=2.0 fakeram7_128x64=1.2

@@ -24,7 +24,7 @@ named in runs/.
 | Partition utilization | 63% of the free area | 63.9% at the floorplan, 65.4% placed | partition floorplan and placement |
 | Partition timing at SS, 740.7 ps, all modes | slack at least 0 | setup +13.7 ps, hold +12.1 ps (FF) | partition sign-off |
 | Top timing at SS | slack at least 0 | +30.2 ps placed (ideal clocks); -57.5 ps after the tree; -114.3 ps after global route | top placement, tree and route stages |
-| Outline | about 2.2:1, long side south | 562.79 x 259.20 um, 2.17:1 | top floorplan |
+| Outline | about 2.2:1, long side south | 562.79 x 268.92 um, 2.09:1 | top floorplan |
 | Channels between partitions | at most 12 um | 6.8 um columns, 10.8 um row | top floorplan check |
 | Core skew through the hierarchy | at most 120 ps | 94.5 ps nominal, 138.6 ps with 5% derates, from the first top tree | top tree stage |
 | SLVT share | at most 25% of cells | 11.6% partition, 0.9% top (synthesis) | partition sign-off, top synthesis |
