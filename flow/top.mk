@@ -36,6 +36,8 @@ top_cts_inputs       = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).
                        flow/top_cts.tcl $(PNR_HOOKS)
 top_route_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
                        flow/top_route.tcl $(PNR_HOOKS)
+top_eco_inputs       = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
+                       flow/top_eco.tcl $(PNR_HOOKS)
 top_final_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
                        flow/top_finish.tcl flow/merge_gds.py $(PNR_HOOKS) $(part_gds)
 
@@ -48,8 +50,10 @@ top_cts_product       = $(top_dir)/cts/cts.odb
 top_cts_source        = $(top_place_product)
 top_route_product     = $(top_dir)/route/route.odb
 top_route_source      = $(top_cts_product)
+top_eco_product       = $(top_dir)/eco/eco.odb
+top_eco_source        = $(top_route_product)
 top_final_product     = $(top_dir)/final/final.odb
-top_final_source      = $(top_route_product)
+top_final_source      = $(top_eco_product)
 
 top_synth_command     = $(top_views) STAGE_DIR=$(top_dir)/synth SYNTH_EFFORT=$(SYNTH_EFFORT) RTL="$(top_rtl)" \
                         $(SYNTH_RUN)
@@ -61,7 +65,9 @@ top_cts_command       = $(top_views) STAGE_DIR=$(top_dir)/cts INPUT_DB=$(top_pla
                         $(PNR_RUN) flow/top_cts.tcl
 top_route_command     = $(top_views) STAGE_DIR=$(top_dir)/route INPUT_DB=$(top_cts_product) \
                         $(PNR_RUN) flow/top_route.tcl
-top_final_command     = { $(top_views) STAGE_DIR=$(top_dir)/final INPUT_DB=$(top_route_product) \
+top_eco_command       = $(top_views) STAGE_DIR=$(top_dir)/eco INPUT_DB=$(top_route_product) \
+                        ROUTE_SPEF=$(top_dir)/route/route.spef $(PNR_RUN) flow/top_eco.tcl
+top_final_command     = { $(top_views) STAGE_DIR=$(top_dir)/final INPUT_DB=$(top_eco_product) \
                         $(PNR_RUN) flow/top_finish.tcl && $(top_gds_command); }
 
 # The top's GDS takes each partition's cells from the partition's own GDS.
@@ -102,7 +108,7 @@ endef
 
 $(top_dir)/synth/inputs.sha256: | $(abstract_views) $(abstract_lef)
 
-$(foreach stage,synth floorplan place cts route final,$(eval $(call top_stage_rules,$(stage))))
+$(foreach stage,synth floorplan place cts route eco final,$(eval $(call top_stage_rules,$(stage))))
 
 # placed picture, and the early sign-off on the placed layout
 top_picture := runs/$(top_design)_placed.png
