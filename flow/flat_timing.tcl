@@ -102,10 +102,23 @@ if {[dict size $bare]} {
   error "flat timing: loaded drivers without parasitics: [join $counts {, }]"
 }
 
-# slack
-set setup_wns [worst_slack -max]
+# Port budgets count from the mean clock arrival over the session's
+# registers, here those of both levels, where sign-off counts the top's own.
+# Paths between registers carry the verdict, and the worst over all paths,
+# ports included, is kept beside it.
+proc worst_between_registers {delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -from [all_registers] -to [all_registers] \
+    -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "flat timing: no $delay path between registers"
+  }
+  get_property $path slack
+}
+set setup_wns [worst_between_registers max]
+set hold_wns [worst_between_registers min]
+set port_setup_wns [worst_slack -max]
+set port_hold_wns [worst_slack -min]
 set setup_tns [total_negative_slack -max]
-set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 
 # worst paths across a partition edge
@@ -174,6 +187,7 @@ set file [open $out/flat.summary w]
 puts $file "mode $mode"
 puts $file "corner $corner"
 puts $file [format "setup_wns %.1f\nsetup_tns %.1f\nhold_wns %.1f\nhold_tns %.1f" $setup_wns $setup_tns $hold_wns $hold_tns]
+puts $file [format "all_setup_wns %.1f\nall_hold_wns %.1f" $port_setup_wns $port_hold_wns]
 puts $file [format "skew %.1f\nregisters %d\nunclocked %d" $skew [llength $registers] $unclocked]
 puts $file [format "earliest %s %.1f\nlatest %s %.1f" [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0]]
 if {[llength $srams]} {
