@@ -416,7 +416,7 @@ shifts out from bit 0: [0] running, [1] done, [2] hold, [3] refused, then [4 + 1
 fail bit of macro m of partition p, where m = 4b + i is SRAM i of matrix bank b, m = 8 the
 command memory and m = 9 the slope memory. The status bits cross from core_clk through
 two-stage synchronizers, so they can lag by up to three core cycles plus one tck edge. The
-fail bits are valid once done reads 1.
+fail bits read 0 until done reads 1 in the same capture, and are valid from then on.
 
 Memory BIST
 -----------

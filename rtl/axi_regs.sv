@@ -71,15 +71,18 @@ module axi_regs
   logic [31:0] read_value;
   logic [15:0] stream_count;
 
-  // The raw reset forces the handshake outputs low at once.
+  // The raw reset forces the handshake outputs low at once. Inside, the
+  // accepts take the registered readys, so that the raw reset reaches no
+  // register. Whatever a transfer does in the cycles before the synchronized
+  // reset arrives, that reset clears.
   assign s_axi_awready = write_ready_q & axi_rst_n;
   assign s_axi_wready = write_ready_q & axi_rst_n;
   assign s_axi_bvalid = bvalid_q & axi_rst_n;
   assign s_axi_arready = read_ready_q & axi_rst_n;
   assign s_axi_rvalid = rvalid_q & axi_rst_n;
 
-  assign write_accept = s_axi_awvalid & s_axi_wvalid & s_axi_awready;
-  assign read_accept = s_axi_arvalid & s_axi_arready;
+  assign write_accept = s_axi_awvalid & s_axi_wvalid & write_ready_q;
+  assign read_accept = s_axi_arvalid & read_ready_q;
 
   // write handshake
   always_ff @(posedge axi_clk) begin

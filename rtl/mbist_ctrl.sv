@@ -41,6 +41,7 @@ module mbist_ctrl
   logic done_q;
   logic done_set;
   logic [10*PARTITIONS-1:0] fail_q;
+  logic running_q;
   logic result_clk;
   logic capture_clk;
   logic [PARTITIONS-1:0] done_return [1:RETURN_DEPTH];
@@ -131,11 +132,16 @@ module mbist_ctrl
   assign refused = refused_q;
   assign fail_bits = fail_q;
 
-  // flags to the TAP
+  // Flags to the TAP, each from a register of its own. running is
+  // registered, so that its synchronizer sees one signal and no glitch.
+  always_ff @(posedge core_clk) begin
+    running_q <= hold_q & ~done_q;
+  end
+
   sync_cell #(.ASYNC_CLEAR(1'b0)) u_running_sync (
     .clk(tck),
     .clear_n(1'b1),
-    .d(running),
+    .d(running_q),
     .q(status_flags[0])
   );
 

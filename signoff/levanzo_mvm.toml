@@ -47,3 +47,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed database"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "registers are word-aligned, so address bits 1:0 select nothing, and CTRL, the only writable register, holds bits 0, 1, 13:8 and 21:16 under strobes 0 to 2"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core_rst_n clears the two-stage core reset synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+reason = "axi_rst_n is taken up by a two-stage synchronizer on axi_clk at assertion and release; elsewhere it only forces the AXI handshake outputs low"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n is the TAP reset of IEEE 1149.1: it clears the TAP state, instruction, BIST request and tdo flops asynchronously, with or without tck; the bench's tap_reset run asserts and releases it with tck stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_ctrl.bist_request_q"]
+reason = "the BIST request from the TAP enters a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctrl.running_q", "u_mbist_ctrl.done_q", "u_mbist_ctrl.hold_q", "u_mbist_ctrl.refused_q"]
+reason = "the BIST flags leave core registers into two-stage synchronizers on tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.fail_q"]
+to = ["u_tap_ctrl.data_shift_q"]
+reason = "the TAP captures the fail bits only while the synchronized done reads 1, and they do not change once done is set"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "the scan inputs are read only while scan_en is 1, which the func and bist modes hold at 0"
