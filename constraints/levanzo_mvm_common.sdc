@@ -4,8 +4,11 @@ foreach {clock period} [list core_clk $core_period axi_clk $axi_period tck $tck_
   set_clock_uncertainty -hold 10.0 [get_clocks $clock]
 }
 
-# environment of every port, the clocks included
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# environment of every port, the clocks included (the timing views leave
+# the drivers out)
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 # on-chip variation

@@ -39,7 +39,8 @@ top_route_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).
 top_eco_inputs       = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
                        flow/top_eco.tcl $(PNR_HOOKS)
 top_final_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
-                       flow/top_finish.tcl flow/merge_gds.py $(PNR_HOOKS) $(part_gds)
+                       flow/top_finish.tcl flow/views.tcl flow/merge_gds.py $(PNR_HOOKS) $(part_gds) \
+                       $(abstract_views)
 
 top_synth_product     = $(top_dir)/synth/synth.v
 top_floorplan_product = $(top_dir)/floorplan/floorplan.odb
@@ -68,7 +69,19 @@ top_route_command     = $(top_views) STAGE_DIR=$(top_dir)/route INPUT_DB=$(top_c
 top_eco_command       = $(top_views) STAGE_DIR=$(top_dir)/eco INPUT_DB=$(top_route_product) \
                         ROUTE_SPEF=$(top_dir)/route/route.spef $(PNR_RUN) flow/top_eco.tcl
 top_final_command     = { $(top_views) STAGE_DIR=$(top_dir)/final INPUT_DB=$(top_eco_product) \
-                        $(PNR_RUN) flow/top_finish.tcl && $(top_gds_command); }
+                        ABSTRACT_DIR=$(top_abstract_dir) $(PNR_RUN) flow/top_finish.tcl && \
+                        $(top_views_command) && $(top_gds_command); }
+
+# the top's timing views for the hand-off, one corner a session, each with
+# the partition's view of that corner
+top_abstract_dir  := $(top_dir)/abstract
+top_views_command  = for corner in slow typical fast; do \
+                       DESIGN=$(top_design) CORNER=$$$$corner THREADS=$(THREADS) ABSTRACT_DIR=$(top_abstract_dir) \
+                       INPUT_DB=$(top_final_product) SPEF=$(top_dir)/final/final.spef \
+                       VIEW_SDC=constraints/$(top_design)_views.sdc \
+                       CORNER_LIBS="$$$$(case $$$$corner in slow) echo '$(libs_slow)';; typical) echo '$(libs_typical)';; \
+                         *) echo '$(libs_fast)';; esac) $(abstract_dir)/$(part_design)_$$$${corner}.lib" \
+                       $(PNR_RUN) flow/views.tcl || exit 1; done
 
 # The top's GDS takes each partition's cells from the partition's own GDS.
 part_gds        := $(BUILD)/$(part_design)/final/final.gds
@@ -143,3 +156,22 @@ top_bump_sources := signoff/$(top_design).bumps.toml
 top-bumps: $(top_floorplan_product)
 	python3 scripts/bump_sources.py $(top_dir)/floorplan/bumps.tcl $(top_bump_sources)
 	@git diff --quiet -- $(top_bump_sources) 2>/dev/null || echo "$(top_bump_sources) changed: commit it with the floorplan change"
+
+# Hand-off views of both levels in one folder a level: GDS, abstract,
+# Liberty a corner, netlist, extraction and the constraints of every mode.
+handoff_dir := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(call final_product,part) $(top_final_product)
+	@rm -rf $(handoff_dir)
+	@for level in $(part_design):$(abstract_dir) $(top_design):$(top_abstract_dir); do \
+	  design=$${level%%:*}; views=$${level#*:}; out=$(handoff_dir)/$$design; mkdir -p $$out; \
+	  cp $(BUILD)/$$design/final/final.gds $$out/$$design.gds && \
+	  cp $(BUILD)/$$design/final/final.v $$out/$$design.v && \
+	  cp $(BUILD)/$$design/final/final.spef $$out/$$design.spef && \
+	  cp $$views/$$design.lef $$out/ && \
+	  for corner in $(abstract_corners); do cp $$views/$${design}_$$corner.lib $$out/ || exit 1; done && \
+	  cp constraints/$${design}_func.sdc constraints/$${design}_shift.sdc constraints/$${design}_bist.sdc \
+	    constraints/$${design}_common.sdc $$out/ || exit 1; \
+	done
+	@cd $(handoff_dir) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS && cat SHA256SUMS

@@ -12,6 +12,10 @@ check_placement -verbose
 write_stage final
 write_verilog $stage_dir/final.v
 
+# the top's abstract, for the hand-off
+file mkdir $::env(ABSTRACT_DIR)
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
+
 extract_wires final
 report_stage final
 report_corners final
