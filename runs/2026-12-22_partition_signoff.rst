@@ -72,3 +72,20 @@ and from all ones, equiv proved the final netlist against the synthesized one, a
 577 of 13,004 compare points (the lanes' partial products) on 20,000 random cycles. The run
 wrote the first rows of runs/signoff.csv. The top has had no whole run yet, so the partition's
 pass says nothing of the top's timing across the partition boundary.
+
+Third whole run
+---------------
+
+The partition's RTL and layout have not changed since the second run, but the bench holds the
+top's RTL, which changed with the top's gate enables, the shared forwarding stage, the AXI
+readys and the TAP's fail capture. ``signoff run signoff/mvm_partition.toml --record -j 4``
+on commit ca22344, from a layout rebuilt by ``make part-final`` (same figures as before), took
+31 minutes and ended::
+
+    SIGNOFF PASS mvm_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels,
+    goals, faults, record
+
+The figures equal the recorded ones (setup +13.7 ps at SS, hold +12.1 ps at FF, 58.9 mW on the
+workload, 26,776 synthesized cells), so runs/signoff.csv is unchanged. The mutant survivors
+are the two named under known weaknesses in the README. DRC ran on 36 of the die's 154
+windows, as the command draws them.
