@@ -111,7 +111,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports tdo]
 # Scan chain ends. While the chains shift, each end is timed on its chain's
 # clock: chains 0 to 127 run through the partitions and 130 to 159 through
 # the top on core_clk, 128 on axi_clk and 129 on tck.
-if {[info exists tester_share]} {
+if {[info exists tester_share] || [info exists scan_ends_timed]} {
   foreach {low high clock period} [list 0 127 core_clk $core_period 128 128 axi_clk $axi_period \
                                      129 129 tck $tck_period 130 159 core_clk $core_period] {
     set outside [at_mean_arrival $clock]
@@ -129,8 +129,8 @@ if {[info exists tester_share]} {
 } else {
   # In operation and during a BIST run scan_en is held at 0, so scan_in
   # reaches only scan inputs that the flops ignore, and scan_out is read by
-  # nothing outside. The ends are static there, and in the layout view: they
-  # keep the shift period as a bound and have no hold check.
+  # nothing outside. The ends are static there: they keep the shift period
+  # as a bound and have no hold check.
   set_max_delay -ignore_clock_latency 10000.0 -from [get_ports scan_in*]
   set_max_delay -ignore_clock_latency 10000.0 -to [get_ports scan_out*]
   set_false_path -hold -from [get_ports scan_in*]

@@ -15,4 +15,8 @@ create_clock -name tck -period $tck_period [get_ports tck]
 # paths together at the functional clocks, and hold repair sees the shift
 # paths. Sign-off holds the modes apart.
 
+# The scan ends are timed as in shift, against their chains' clocks, so
+# that hold repair pads the paths from scan_in to the first flops.
+set scan_ends_timed 1
+
 source [file join [file dirname [info script]] levanzo_mvm_common.sdc]

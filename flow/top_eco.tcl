@@ -23,8 +23,10 @@ proc cell_states {} {
   return $states
 }
 
-# what is left is repaired with 5 ps in hand
-set eco_margin 5.0
+# What is left is repaired with 12 ps in hand. Sign-off's extraction read
+# the port paths about 6 ps slower than the flow's, and routing the
+# repaired nets again lost 2 ps more.
+set eco_margin 12.0
 set touched 0
 if {$setup < 0 || $hold < 0} {
   set before [cell_states]

@@ -2,6 +2,11 @@ source flow/top_common.tcl
 
 global_placement -timing_driven -density $place_density
 source flow/top_scan_stitch.tcl
+
+# Every signal port gets its own buffer once the chains reach the scan
+# ports. Both direction flags are given, so that ports with constrained
+# outsides are buffered too.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_connect
 
 # scan_en and the other wide nets get their trees here
