@@ -42,5 +42,31 @@ for index in top.each_child_cell():
 if missing:
     raise RuntimeError("merge: no layout for " + ", ".join(sorted(missing)))
 
-layout.write(out)
+# The reader leaves a hardened block's cell empty, taking neither its LEF
+# nor its layout, so each block is read again from its own GDS over the
+# empty cell. Its copies of the kit's cells are the kit's own.
+overwrite = pya.LoadLayoutOptions()
+overwrite.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in layouts:
+    library = pya.Layout()
+    library.read(path)
+    names = {library.cell(index).name for index in library.each_top_cell()}
+    empty = {layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).bbox().empty()}
+    if names & empty:
+        layout.read(path, overwrite)
+
+# every placed macro must now hold shapes, the listed exceptions aside
+empty = set()
+for index in top.each_child_cell():
+    cell = layout.cell(index)
+    if cell.name in macros and cell.bbox().empty() and not any(
+            fnmatch.fnmatch(cell.name, pattern) for pattern in allow_empty.split()):
+        empty.add(cell.name)
+if empty:
+    raise RuntimeError("merge: empty layout for " + ", ".join(sorted(empty)))
+
+# no timestamps, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"merge: {out}, {len(list(top.each_child_cell()))} cells below {top.name}")
