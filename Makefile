@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include tools/sim4.mk
 include tools/equiv.mk
+include tools/gls.mk
 include flow/asap7.mk
 
 BUILD := build

@@ -1337,23 +1337,25 @@ module levanzo_mvm_tb;
     check_reg("ACTIVE", ADDR_ACTIVE, ctrl_for(plan[1]) & COPY_FIELDS);
   endtask
 
+  // the idle gap, also read by the activity recorder
+  realtime idle_start_ns = 0;
+  realtime idle_end_ns = 0;
+
   task automatic test_idle();
-    realtime start_ns;
-    realtime end_ns;
     start_up(1);
     plan = '{9};
     write_ctrl(ctrl_for(9));
     wait_frame(0);
     check_latency(0);
     wait_cycles(200);
-    start_ns = $realtime;
+    idle_start_ns = $realtime;
     expect_quiet(2000, "idle gap");
     check_reg("FRAMES", ADDR_FRAMES, 1);
     check_reg("STATUS", ADDR_STATUS, 0);
     expect_quiet(2000, "idle gap");
-    end_ns = $realtime;
-    $display("FIGURE idle_start_ns %0.3f", start_ns);
-    $display("FIGURE idle_end_ns %0.3f", end_ns);
+    idle_end_ns = $realtime;
+    $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
+    $display("FIGURE idle_end_ns %0.3f", idle_end_ns);
     write_ctrl(ctrl_for(12));
     wait_cycles(400);
     plan.push_back(12);
@@ -2062,6 +2064,15 @@ module levanzo_mvm_tb;
     check_reg("STATUS", ADDR_STATUS, 0);
   endtask
 
+  // a single run with no frame before it, short enough for netlist simulation
+  task automatic test_bist_once();
+    int cycles;
+    start_up(1);
+    bist_request(1, 1);
+    wait_bist_done(tap_update_cycle, cycles);
+    check_bist_result("after a BIST run", 0);
+  endtask
+
   // one faulty macro, numbered 10p + m in +fault_macro, while the SRAM models take the fault
   // itself from +sram_fault
   task automatic check_bist_fault(input string when, input int macro);
@@ -2229,6 +2240,7 @@ module levanzo_mvm_tb;
       "axi": run_limit_ns = 20000.0;
       "bist": run_limit_ns = 200000.0;
       "bist_fault": run_limit_ns = 40000.0;
+      "bist_once": run_limit_ns = 20000.0;
       "tap_reset": run_limit_ns = 150000.0;
       default: begin
         report($sformatf("unknown test %s", test_name));
@@ -2247,6 +2259,7 @@ module levanzo_mvm_tb;
       "axi": test_axi();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "bist_once": test_bist_once();
       "tap_reset": test_tap_reset();
       default: ;
     endcase
