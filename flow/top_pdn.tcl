@@ -32,19 +32,37 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 pdngen
 
 # Bumps. Each rail's bumps lie on a 50 um grid, VDD and VSS alternating in
-# both directions, and each stands over a pair of M8 and M9 straps. Sign-off
-# feeds every bump at three points on its net's M9 strap under the pad.
-proc strap_centers {net layer} {
-  set centers {}
+# both directions, and each stands over a pair of M8 and M9 straps. The pad
+# joins every M9 strap of its net that lies under it, so sign-off feeds each
+# of those straps at three points under the pad, and only where the strap
+# runs.
+proc strap_boxes {net layer} {
+  set boxes {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
-      set vertical [expr {[$box getDX] < [$box getDY]}]
-      set center [microns [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]]
-      dict set centers [format %.3f $center] 1
+      lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
     }
   }
+  return $boxes
+}
+
+proc strap_centers {net layer} {
+  set centers {}
+  foreach box [strap_boxes $net $layer] {
+    lassign $box x0 y0 x1 y1
+    set vertical [expr {$x1 - $x0 < $y1 - $y0}]
+    dict set centers [format %.3f [expr {$vertical ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]] 1
+  }
   lsort -real [dict keys $centers]
+}
+
+proc on_strap {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+  }
+  return 0
 }
 
 # pairs of straps, a VDD strap with the VSS strap next to it
@@ -63,18 +81,31 @@ proc strap_pairs {layer} {
 set columns [strap_pairs M9]
 set rows [lmap pair [strap_pairs M8] { expr {([lindex $pair 0] + [lindex $pair 1]) / 2} }]
 set step [expr {round($bump_pitch / [dict get $mesh_strap -pitch])}]
-set core_y0 [microns [[[ord::get_db_block] getCoreArea] yMin]]
-set core_y1 [microns [[[ord::get_db_block] getCoreArea] yMax]]
+set reach [expr {$bump_pad / 2 - 1}]
 set sources [dict create VDD {} VSS {}]
 set bumps 0
+set net_boxes [dict create]
+set net_straps [dict create]
+foreach net {VDD VSS} {
+  dict set net_boxes $net [strap_boxes $net M9]
+  dict set net_straps $net [strap_centers $net M9]
+}
 for {set column 0} {$column * $step < [llength $columns]} {incr column} {
   for {set row 0} {$row * $step < [llength $rows]} {incr row} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set x [lindex $columns [expr {$column * $step}] [expr {$net eq "VSS"}]]
     set y [lindex $rows [expr {$row * $step}]]
-    foreach dy [list [expr {1 - $bump_pad / 2}] 0.0 [expr {$bump_pad / 2 - 1}]] {
-      if {$y + $dy < $core_y0 + 0.5 || $y + $dy > $core_y1 - 0.5} continue
-      dict lappend sources $net [list M9 [format %.3f $x] [format %.3f [expr {$y + $dy}]]]
+    set points 0
+    foreach strap [dict get $net_straps $net] {
+      if {abs($strap - $x) > $reach} continue
+      foreach dy [list -$reach 0.0 $reach] {
+        if {![on_strap [dict get $net_boxes $net] $strap [expr {$y + $dy}]]} continue
+        dict lappend sources $net [list M9 [format %.3f $strap] [format %.3f [expr {$y + $dy}]]]
+        incr points
+      }
+    }
+    if {!$points} {
+      error "pdn: the $net bump at $x $y reaches no $net strap"
     }
     incr bumps
   }
