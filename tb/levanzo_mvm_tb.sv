@@ -1240,6 +1240,11 @@ module levanzo_mvm_tb;
     random_cmd = run_seed * 32'h27D4_EB2F | 1;
     load_pool();
 
+    // The design's assertions are armed once the reset has reached every register. A
+    // netlist run from a random state breaks them in the first cycles, before the top's
+    // reset pipeline has carried the reset into the partitions.
+    $assertoff(0, dut);
+
     // asserted with an edge before the first clock edge; flops with an asynchronous reset
     // need the edge, and a small delay keeps it clear of the start of every process
     #0.05;
@@ -1250,6 +1255,7 @@ module levanzo_mvm_tb;
     monitors_on = 1;
     tap_checks = 1;
     wait_cycles(32);
+    $asserton(0, dut);
     if (tdo !== 1'b0) report($sformatf("tdo=%b while trst_n is asserted", tdo));
     trst_n = 1;
     #1;
