@@ -183,6 +183,26 @@ FORCE:
 clean-part clean-top: clean-%:
 	rm -rf $(BUILD)/$($*_design)
 
+# Both levels from a clean checkout to GDS, the whole sign-off of each, the
+# partition first, and the project's own checks. Every step runs, and the
+# list of those that failed ends the output. The steps are called through
+# step_make, so that make -n only lists them.
+step_make = $(MAKE)
+signoff_steps := part-final top-final handoff part-check top-check sim4 flat-timing equiv-part equiv-top \
+                 check-shares scan-shift gls-bist gls-activity check-power check-ir
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in $(signoff_steps); do \
+	  $(step_make) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for level in $(part_design) $(top_design); do \
+	  signoff run signoff/$$level.toml -j 4 || failed="$$failed signoff-$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
 # the checks of every landing; the README names this as the test command
 .PHONY: ci
 ci:
