@@ -30,14 +30,22 @@ run_signoff() {
 }
 
 check model_tests python3 -m pytest -q tests
-check partition_function run_signoff build/ci/so_partition signoff/mvm_partition.toml --only lock,design,bench
-check top_function run_signoff build/ci/so_top signoff/levanzo_mvm.toml --only lock,design,bench,mutants
-check partition_place make part-place
+check partition_function run_signoff build/ci/so_partition signoff/mvm_partition.toml --only lock,design,bench,coverage
+check top_function run_signoff build/ci/so_top signoff/levanzo_mvm.toml --only lock,design,bench,coverage,mutants
+check four_state make sim4
+
+# both levels to GDS, the partition first since the top reads its views
+check partition_flow make part-final
 check partition_check make part-check
 check partition_early run_signoff build/ci/so_partition_early signoff/mvm_partition.toml --early build/mvm_partition/place/place.def
-check top_place make top-place
+check partition_layout run_signoff build/ci/so_partition_layout signoff/mvm_partition.toml --only routing,slack
+check partition_shares make -s check-shares-part
+check partition_equiv make equiv-part
+check top_flow make top-final
 check top_check make top-check
 check top_early run_signoff build/ci/so_top_early signoff/levanzo_mvm.toml --early build/levanzo_mvm/place/place.def
+check top_layout run_signoff build/ci/so_top_layout signoff/levanzo_mvm.toml --only routing,slack
+check top_equiv make equiv-top
 
 echo
 if [ "$failed" -ne 0 ]; then
