@@ -353,6 +353,27 @@ the north row's slices and partial sums cross the south row on M7.
        scan_out pairs; 427 pins
      - five or six M4 tracks
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen with the outlines below, which the floorplan scripts derive from the frozen
+netlists and which the routed layouts of both levels meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Derived from
+   * - ``mvm_partition``
+     - 133.164 x 108.000
+     - 3,995 um2 of cells to place at 63% of the free area, ten SRAMs with their halos, and the
+       top's aspect
+   * - ``levanzo_mvm``
+     - 562.788 x 268.920 (2.09:1)
+     - four partition columns with 6.804 um channels and an 11.016 um west channel, two rows
+       with a 10.8 um row channel, and the 39.96 um band
+
 Power grid
 ----------
 

@@ -89,3 +89,7 @@ The figures equal the recorded ones (setup +13.7 ps at SS, hold +12.1 ps at FF, 
 workload, 26,776 synthesized cells), so runs/signoff.csv is unchanged. The mutant survivors
 are the two named under known weaknesses in the README. DRC ran on 36 of the die's 154
 windows, as the command draws them.
+
+The GDS merge was then changed to fill the top's block cell and to write no timestamps, which
+rebuilt the partition's GDS with the same content and new bytes. The whole run was repeated
+on commit 6d7ba33 and gave the same SIGNOFF PASS with the same figures in 31 minutes.

@@ -13,3 +13,7 @@ date,design,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizati
 2026-12-22,levanzo_mvm,register-fed gate enables,place,30.2,0.0,-12.7,,,6564,29.7,ideal clocks; hold left to the tree stage
 2026-12-22,levanzo_mvm,register-fed gate enables,cts,-57.5,-844.4,1.2,,,7719,34.9,hold at FF; status into AXI read data and far gate enables remain
 2026-12-22,levanzo_mvm,register-fed gate enables,route,-114.3,,-41.0,,,7719,34.9,global route only; stopped before detailed route (limit 30 ps)
+2026-12-23,levanzo_mvm,band 39.96 um with unit and AXI changes,eco,5.2,0.0,6.9,0,0,8921,32.4,commit ca22344; signoff: 45 ports without buffer and shift hold -86.0 ps from scan_in
+2026-12-23,levanzo_mvm,port buffers and timed scan ends,route,-23.5,-2354.9,-0.6,0,0,8864,32.2,global route -13.1 / +14.4 ps after repair; 1612 tracks over the adjusted capacity and none short of tracks
+2026-12-23,levanzo_mvm,ECO with 12 ps in hand,eco,9.8,0.0,12.4,0,0,8990,32.6,14328 nets routed again; 2119 hold buffers
+2026-12-23,levanzo_mvm,fill GDS and views,final,9.8,0.0,12.4,0,0,8990,32.6,commit 6f9c918; signoff slack and electrical passed: setup +5.0 ps (SS) hold +10.7 ps
