@@ -1,4 +1,30 @@
 name,figure,value
+levanzo_mvm,bench_half_end_ns,60357
+levanzo_mvm,bench_half_latency_cycles,18971
+levanzo_mvm,bench_half_start_ns,46299.5
+levanzo_mvm,bench_idle_end_ns,35786.2
+levanzo_mvm,bench_idle_start_ns,32813.3
+levanzo_mvm,bench_lanes,14
+levanzo_mvm,bench_latency_cycles,18971
+levanzo_mvm,bench_power_end_ns,65253.6
+levanzo_mvm,bench_power_start_ns,51196.1
+levanzo_mvm,bench_row_groups,37
+levanzo_mvm,cell_area_um2,8919.18
+levanzo_mvm,core_area_um2,88702.6
+levanzo_mvm,die_area_um2,151345
+levanzo_mvm,excepted_endpoints,1898
+levanzo_mvm,exceptions,20
+levanzo_mvm,hold_slack_ns,0.010715
+levanzo_mvm,latency_margin_cycles,37
+levanzo_mvm,max_delays_ns,32.2221
+levanzo_mvm,period_ns,0.7407
+levanzo_mvm,power_mw,515.307
+levanzo_mvm,row_groups_cover,518
+levanzo_mvm,row_groups_excess,504
+levanzo_mvm,setup_slack_ns,0.005039
+levanzo_mvm,synth_cells,25290
+levanzo_mvm,timed_endpoints,74952
+levanzo_mvm,wire_length_um,906998
 mvm_partition,bench_half_end_ns,60357
 mvm_partition,bench_half_latency_cycles,18971
 mvm_partition,bench_half_start_ns,46299.5

@@ -8,36 +8,45 @@ tomographic matrix into 512 new commands. Both matrices stream in from package m
 eight hardened partitions, `mvm_partition`, each with 14 multiply-accumulate lanes and ten
 SRAMs (80 in all).
 
-![placed top](runs/levanzo_mvm_placed.png)
+![routed top](runs/levanzo_mvm_routed.png)
 
-**Status: not signed off.** The partition is routed and its whole sign-off run gives
-SIGNOFF PASS. The top is placed at full
-size and goes through the clock tree and global routing, where setup still misses at the slow
-corner. RTL freeze is not declared. Figures below come from commit c5f5f0c and the runs
-named in runs/.
+**Status: not signed off.** Both levels are routed to GDS with every stage made by `make`.
+The partition's whole sign-off run gives SIGNOFF PASS (27 checks). The top's whole run passes
+27 checks, timing, LVS, routing, gate simulation and mutants among them, and fails on DRC:
+9,524 M4.W.3 and 14 M4.S.2 markers on M4 via pads of the partition's supply grid, which the
+partition's own sampled DRC windows did not show. Its static drop stays open as a `tool:` item,
+because the command draws each partition's current at the block's centre, and the project's
+own drop table stands in. Both items are in signoff/pending. RTL freeze is declared
+(runs/2026-12-23_rtl_freeze.rst). The figures below come from commit 2d30353 and the runs
+named; the records are in runs/2026-12-23_top_signoff.rst, runs/2026-12-23_top_route.rst and
+runs/2026-12-23_netlist_simulations.rst.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Lanes L | 6 to 14 | 14 (37 row groups) | bench, workload |
 | Latency, last slope to last command | at most 512 G + 64 = 19,008 cycles | 18,971 cycles, stream never stalled | bench, workload |
-| Partition cells | about 37,000 | 26,759 synthesized | sign-off size |
-| Partition utilization | 63% of the free area | 63.9% at the floorplan, 65.4% placed | partition floorplan and placement |
-| Partition timing at SS, 740.7 ps, all modes | slack at least 0 | setup +13.7 ps, hold +12.1 ps (FF) | partition sign-off |
-| Top timing at SS | slack at least 0 | +30.2 ps placed (ideal clocks); -57.5 ps after the tree; -114.3 ps after global route | top placement, tree and route stages |
-| Outline | about 2.2:1, long side south | 562.79 x 268.92 um, 2.09:1 | top floorplan |
-| Channels between partitions | at most 12 um | 6.8 um columns, 10.8 um row | top floorplan check |
-| Core skew through the hierarchy | at most 120 ps | 94.5 ps nominal, 138.6 ps with 5% derates, from the first top tree | top tree stage |
-| SLVT share | at most 25% of cells | 11.6% partition, 0.9% top (synthesis) | partition sign-off, top synthesis |
-| Flops behind clock gates | at least 95% | 100% partition (4,065), 99.4% top (RTL count) | partition route stage, top RTL |
-| Static IR drop at full load | 0.4% partition, 2.0% top | 0.240% partition; top not measured at full load | partition sign-off |
-| Idle and half-load standard-cell power | at most 15% and 58% of full load | not measured yet | |
-| Scan chains | at most 500 flops, one clock each | 16 of 255 flops a partition, 32 of at most 386 at the top | floorplan checks |
-| Mutants caught | 85% over all modules, 70% in control | top 26/30 and 18/20, partition 27/30 and 18/20 | sign-off mutants |
+| Partition cells | about 37,000 | 26,776 synthesized | partition sign-off, size |
+| Partition utilization | 63% of the free area | 63.2% at the floorplan with taps, 70.3% routed with tree and hold buffers | partition floorplan and route stages |
+| Outline | about 2.2:1, long side south | 562.79 x 268.92 um, 2.09:1 | top floorplan, doc/plan.rst |
+| Channels between partitions | at most 12 um | 6.8 um columns, 10.8 um row, 11.0 um west | `make top-check` |
+| Partition timing, all modes | slack at least 0 | setup +13.7 ps (SS), hold +12.1 ps (FF) | partition sign-off |
+| Top timing, all modes | slack at least 0 | setup +5.0 ps (SS), hold +10.7 ps (FF) | top sign-off, slack |
+| Core skew through the hierarchy | at most 120 ps | 61.0 ps SS, 32.2 ps FF | `make flat-timing` |
+| Flat timing, register to register | slack at least 0 | setup +10.8 ps (SS), hold +12.4 ps (FF) | `make flat-timing` |
+| Flops behind clock gates | at least 95% | 99.8% whole design (43,227 of 43,314) | `make check-shares` |
+| SLVT share | at most 25% of cells | 11.4% whole, 14.3% top, 10.6% partition | `make check-shares` |
+| Idle and half-load standard-cell power | at most 15% and 58% of full load | 3.1% and 53.7% (253.3 mW full) | `make check-power` |
+| Static drop at 1.25 x full load | 3% in all (0.5% partition, 2.5% top) | partition 0.39%, top 1.86% (own table); sign-off: partition 0.24%, top 3.58% at 1.0 x (open, tool) | `make check-ir`, sign-off ir |
+| Scan chains | at most 500 flops, one clock each | 16 of 255 a partition, 160 at the top, longest 355 | `make scan-shift` |
+| Memory BIST through the TAP | every macro, final netlist | 80 of 80 pass | `make gls-bist` |
+| Equivalence of the last netlists | proved | partition 448 s, top 11 s (8 threads) | CI of commit b49b8e5 |
+| Mutants caught | 85% over all modules, 70% in control | top 26/30 and 18/20, partition 27/30 and 18/20 | top and partition sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: lock, design, bench, mutants and early checks pass, no whole run | runs/2026-12-22_partition_signoff.rst |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF FAIL on drc, ir open (27 passed) | runs/2026-12-23_top_signoff.rst |
 
 Open items stand in signoff/pending with their figures, and the run records in runs/ say what
-failed and what went unchecked.
+failed and what went unchecked. Power and drop figures rest on the typical-only fakeram
+Liberty, so they are estimates.
 
 ## Repository
 
@@ -45,15 +54,16 @@ failed and what went unchecked.
 |---|---|
 | doc/ | the plan (specification with floorplan and clocking), the interface specification, the design review |
 | rtl/ | SystemVerilog RTL, one module per file |
-| sim/ | simulation models of the two SRAM macros (with a stuck-bit hook for BIST tests) and of the clock-gate cell |
+| sim/ | simulation models of the two SRAM macros (with a stuck-bit hook and a march monitor), the clock-gate cell and the kit's sequential cells |
 | model/ | Python reference model and the generator of the testbench vectors |
-| tb/ | the self-checking top-level testbench and the four-state reset bench |
+| tb/ | the self-checking top-level testbench, the four-state reset bench and the scan shift bench |
 | tests/ | model tests, and the generated vectors in tests/cases/ |
 | constraints/ | SDC per level and mode (func, shift, bist), and the layout and view files |
-| flow/ | stage scripts (floorplan, grid, scan, placement, clock tree, routing, finish, checks) and settings by level |
-| tools/ | the tool include, the synthesis script, the hooks, and the notes on which tool runs each step |
+| flow/ | stage scripts (floorplan, grid, scan, placement, clock tree, routing, ECO, finish, checks) and settings by level |
+| scripts/ | the CI script, bump plan, report tables, cell models and chain lengths |
+| tools/ | the tool include, the synthesis script, the hooks, the simulation and equivalence scripts, and the notes on which tool runs each step |
 | signoff/ | sign-off configurations, the locked limits and the open items |
-| runs/ | the table of runs (runs.csv), run records and layout pictures |
+| runs/ | the table of runs (runs.csv), sign-off figures (signoff.csv), run records and layout pictures |
 
 ## Tools
 
@@ -64,34 +74,58 @@ Yosys, Verilator and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
 
 ## Use
 
-    make part-final                   # the partition from synthesis to GDS and views
-    make top-place                    # the top through placement, on the partition's views
-    make top-route                    # the top's tree and routing (stops while setup misses)
+    make part-final                   # the partition from synthesis to GDS, LEF and Liberty views
+    make top-final                    # the top from synthesis through routing, ECO and GDS
+    make handoff                      # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     make part-check top-check         # floorplan and scan targets on the placed layouts
+    make flat-timing                  # both levels flat, every mode at SS and FF, and core skew
+    make equiv-part equiv-top         # the last netlist of each level against its RTL
+    make check-shares                 # clock-gated flops and SLVT share
+    make scan-shift gls-bist          # shift through every chain, BIST through the TAP
+    make gls-activity check-power     # gate-level activity, and the power ratios
+    make check-ir                     # static drop at 1.25 x full load, per rail and level
     make sim4                         # four-state check of the outputs after reset
+    make signoff                      # all of the above and both whole sign-off runs
     make ci                           # the test command
 
-`make ci` runs the model tests, `signoff run --only lock,design,bench` at both levels with the
-mutants at the top, the flow at full size through placement at both levels, the floorplan and
-scan checks and `signoff run --early` on each placed layout, and ends on a line
-`ci: N passed, M failed`. build/ may be a link to a cache folder; every result is rebuilt from
-the committed files.
+`make ci` runs the model tests, `signoff run --only lock,design,bench,coverage` at both levels
+with the mutants at the top, the four-state reset check, the flow at full size to GDS at both
+levels, the floorplan and scan checks, `signoff run --early` on each placed layout,
+`signoff run --only routing,slack` on each routed layout, the partition's cell shares, and the
+equivalence of both levels' final netlists. It ends on a line `ci: N passed, M failed`. In a
+fresh clone of commit b49b8e5, `.ci/run` gave `ci: 15 passed, 0 failed` in 35 minutes, beside a
+sign-off run that took four of the 15 cores, against an aim of 30 minutes. build/ may be a link
+to a cache folder; every result is rebuilt from the committed files, and that clone rebuilt
+both levels' final DEF and GDS to the same bytes as the layouts signed off here.
 
 ## Known weaknesses
 
-- Mutants that no port shows: at the top, a partition's vec_slope_ready one cycle late (the
-  top's slope hold-off covers it, and the pacing of slopes is not specified), a partition's BIST
-  engine running on after its pass or reporting done early (the top gathers fail bits once all
-  eight are done), and the stream_ready reset term (visible only with a reset shorter than a
-  cycle). In the partition, the drain's last-row bit, the bank-1 address priority and three
-  reset terms that later logic clears. Two further survivors were judged equivalent.
+- The partition's supply grid leaves isolated 216 x 96 nm M4 pads in its M2-to-M5 via stacks,
+  which break M4.W.3. The partition's sign-off samples 36 of its 154 DRC windows and passed
+  twice without them, so its DRC pass is weaker than its figure.
+- Sign-off's static drop of the top draws each partition's power at the block's centre, so it
+  reads 3.58% at full load where the project's table, which spreads it along the partition's
+  pins, reads 1.86% at 1.25 times full load. The top is not signed off on drop.
+- Surviving mutants, each listed with its reason and without a better test yet. At the top
+  (whole run of commit 2d30353, 26 of 30 and 18 of 20 caught): the TAP's decode of UPDATE_DR with
+  one constant bit inverted, a partition's vec_slope_ready one cycle late (the top's slope
+  hold-off covers it, and the pacing of slopes is not specified), a partition's pol_shift
+  loaded on every cycle rather than on a step, the stream_ready reset term (visible only with
+  a reset shorter than a cycle), and two in a partition's BIST engine (the second march
+  operation and the last position of an element) in partitions that no fault run touches. In
+  the partition (27 of 30 and 18 of 20): the drain's last-row bit, the bank-1 address
+  priority, and three reset terms of the drain and the drain enable that later logic clears.
 - The partial clear of CTRL by an asynchronous axi_rst_n cannot be shown in simulation. The fix
   rests on the synchronous reset structure, which the crossing check reads in the netlist.
+- trst_n is listed as a crossing of its own kind, which the sign-off command does not verify.
 - The top's slope hold-off is global, so slope beats arrive at most one in seven cycles.
-- The top's unit clock-gate enables come from registers that stand far from their gates, and
-  the core status reaches the AXI read data across the band in one cycle. Both fail setup after
-  the top's tree (runs/levanzo_mvm_clock_tree.rst).
+- Flat timing gives the bist mode the func mode's figures, because the partitions' BIST select
+  is a register inside them that the top's constraints do not hold. Its port budgets count from
+  the mean arrival over both levels, so port paths are shown there and not judged.
+- The scan simulation shifts only, with no capture cycle, and the activity runs start from a
+  random two-state state.
 - The top's stage scripts repeat parts of the partition's (common set-up, tree, routing,
   placement and pictures) rather than sharing them.
-- The SRAM clock pins stay on the leaves that the tree builder gives them.
+- The SRAM clock pins stay on the leaves that the tree builder gives them. The tree stage
+  checks that they lie within the registers' arrivals.
 - Power and drop figures rest on the typical-only fakeram Liberty, so they are estimates.
