@@ -64,6 +64,10 @@ set scan_out_bus scan_out
 # placement
 set place_density 0.72
 
+# Repair would hang critical loads straight on a port again, next to its
+# buffer, so the nets between the ports and their buffers are left alone.
+set keep_port_nets 1
+
 # Clock tree. Its wires are estimated on M5, where they run, since the
 # kit's clock value (51 ohm/um) is for thinner layers. The skew bound is
 # 4% of the period, and hold is repaired with 15 ps in hand, because hold
