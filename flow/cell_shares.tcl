@@ -1,9 +1,5 @@
 set level $::env(LEVEL)
-if {$level eq "top"} {
-  source flow/top_common.tcl
-} else {
-  source flow/common.tcl
-}
+source flow/common.tcl
 
 set block [ord::get_db_block]
 set clock_gate_cells $::env(CLOCK_GATES)

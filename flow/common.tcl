@@ -6,7 +6,7 @@ source flow/asap7.tcl
 source flow/$design.cfg.tcl
 source flow/macros.tcl
 
-# views
+# views, at the top with the partition's abstract and slow view among them
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -36,6 +36,11 @@ if {[info exists ::env(INPUT_DB)]} {
 
 read_sdc $::env(SDC)
 source $::env(WIRE_RC)
+
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis. They take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(DONT_USE)
 
 # options that only the tool of the step takes, from its hook file
@@ -74,6 +79,26 @@ proc write_stage {name} {
   write_def $::stage_dir/$name.def
 }
 
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# instance names as written in the RTL, without the netlist's escapes
+proc plain_name {inst} {
+  string map {\\ ""} [$inst getName]
+}
+
+# the top's partitions by index, from the instance names
+proc partitions {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^$::partition_pattern\$" [plain_name $inst] -> index]} {
+      dict set found $index $inst
+    }
+  }
+  return [lsort -integer -stride 2 -index 0 $found]
+}
+
 # standard cells, taps included, over the core less the macros and their halos
 proc free_area_utilization {} {
   set block [ord::get_db_block]
@@ -93,6 +118,23 @@ proc free_area_utilization {} {
   lassign $core x0 y0 x1 y1
   set free [expr {($x1 - $x0) * ($y1 - $y0) - [union_area [halo_boxes $plan $core]]}]
   list $cells $free [expr {100.0 * $cells / $free}]
+}
+
+# standard cells over the rows
+proc row_area_utilization {} {
+  set block [ord::get_db_block]
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cells [expr {$cells + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [microns [$box dx]] * [microns [$box dy]]}]
+  }
+  list $cells $rows [expr {100.0 * $cells / $rows}]
 }
 
 # first cell ahead of a clock net that is not a buffer or inverter of the tree
@@ -150,6 +192,7 @@ proc report_stage {name} {
   puts $summary [format "setup wns %.1f ps, tns %.1f ps" [worst_slack -max] [total_negative_slack -max]]
   puts $summary [format "hold worst %.1f ps" [worst_slack -min]]
   puts $summary [format "cells %.1f um2 in %.1f um2 free, %.1f%%" {*}[free_area_utilization]]
+  puts $summary [format "cells %.1f um2 in %.1f um2 of rows, %.1f%%" {*}[row_area_utilization]]
   lassign [cell_mix] flops gated flavors
   puts $summary [format "flops %d, behind clock gates %d (%.1f%%)" $flops $gated [expr {100.0 * $gated / max(1, $flops)}]]
   set total [tcl::mathop::+ {*}[dict values $flavors]]

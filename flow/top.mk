@@ -28,17 +28,23 @@ top_views    = DESIGN=$(top_design) THREADS=$(THREADS) SDC=$(call level_sdc,top)
 
 # what each stage reads besides the previous stage's product
 top_synth_inputs     = $(top_rtl) $(call level_sdcs,top) tools/synth.tcl $(abstract_views) $(abstract_lef)
-top_floorplan_inputs = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
+top_floorplan_inputs = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/common.tcl flow/macros.tcl \
+                       flow/$(top_design).macros.tcl flow/top_common.tcl \
                        flow/top_floorplan.tcl flow/top_pins.tcl flow/top_pdn.tcl flow/scan_swap.tcl
-top_place_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
+top_place_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/common.tcl flow/macros.tcl \
+                       flow/$(top_design).macros.tcl flow/top_common.tcl \
                        flow/top_place.tcl flow/top_scan_stitch.tcl
-top_cts_inputs       = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
+top_cts_inputs       = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/common.tcl flow/macros.tcl \
+                       flow/$(top_design).macros.tcl flow/top_common.tcl \
                        flow/top_cts.tcl $(PNR_HOOKS)
-top_route_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
+top_route_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/common.tcl flow/macros.tcl \
+                       flow/$(top_design).macros.tcl flow/top_common.tcl \
                        flow/top_route.tcl $(PNR_HOOKS)
-top_eco_inputs       = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
+top_eco_inputs       = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/common.tcl flow/macros.tcl \
+                       flow/$(top_design).macros.tcl flow/top_common.tcl \
                        flow/top_eco.tcl $(PNR_HOOKS)
-top_final_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/top_common.tcl \
+top_final_inputs     = $(call level_sdcs,top) flow/asap7.tcl flow/$(top_design).cfg.tcl flow/common.tcl flow/macros.tcl \
+                       flow/$(top_design).macros.tcl flow/top_common.tcl \
                        flow/top_finish.tcl flow/views.tcl flow/merge_gds.py $(PNR_HOOKS) $(part_gds) \
                        $(abstract_views)
 

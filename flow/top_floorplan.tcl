@@ -1,4 +1,4 @@
-source flow/top_common.tcl
+source flow/common.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -170,7 +170,7 @@ foreach {index inst} [partitions] {
 }
 
 # sizing record
-lassign [cell_utilization] cell_area row_area utilization
+lassign [row_area_utilization] cell_area row_area utilization
 set report [open $stage_dir/sizing.rpt w]
 puts $report [format "partition                      %7.3f x %7.3f um" $partition_width $partition_height]
 puts $report [format "west channel                   %7.3f um" [expr {[lindex $column_x 0] - $core_margin}]]
