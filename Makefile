@@ -19,62 +19,68 @@ top_rtl     := $(addprefix rtl/,mvm_pkg.sv top_pkg.sv levanzo_mvm.sv stream_in.s
                  frame_seq.sv reduce_out.sv axi_regs.sv tap_ctrl.sv mbist_ctrl.sv clock_reset.sv \
                  clock_gate.sv sync_cell.sv)
 
-# the top's stages, which read the partition's views, are in flow/top.mk
-LEVELS := part
-STAGES := synth floorplan place cts route final
+# Each level's stages in order. A stage reads the product of the one before
+# it, and the top's stages read the partition's views (flow/top.mk).
+LEVELS      := part top
+part_stages := synth floorplan place cts route final
+top_stages  := synth floorplan place cts route eco final
+
+$(foreach level,$(LEVELS),$(eval previous_stage :=)$(foreach stage,$($(level)_stages),\
+  $(eval $(level)_$(stage)_before := $(previous_stage))$(eval previous_stage := $(stage))))
 
 # the layout view of all modes steers the flow, and every mode file counts as input
-level_sdc   = constraints/$($(1)_design)_flow.sdc
-level_sdcs  = $(wildcard constraints/$($(1)_design)_*.sdc)
-stage_dir   = $(BUILD)/$($(1)_design)/$(2)
+level_sdc     = constraints/$($(1)_design)_flow.sdc
+level_sdcs    = $(wildcard constraints/$($(1)_design)_*.sdc)
+stage_dir     = $(BUILD)/$($(1)_design)/$(2)
+stage_product = $(call stage_dir,$(1),$(2))/$(if $(filter synth,$(2)),synth.v,$(2).odb)
+stage_source  = $(if $($(1)_$(2)_before),$(call stage_product,$(1),$($(1)_$(2)_before)))
+final_product = $(call stage_product,$(1),final)
 
-# what each stage reads besides the previous stage's product
-synth_inputs     = $($(1)_rtl) $(call level_sdcs,$(1)) tools/synth.tcl
-floorplan_inputs = $(call level_sdcs,$(1)) flow/common.tcl flow/asap7.tcl flow/$($(1)_design).cfg.tcl \
-                   flow/floorplan.tcl flow/macros.tcl flow/$($(1)_design).macros.tcl flow/scan_swap.tcl \
-                   flow/pdn.tcl flow/pins.tcl
-place_inputs     = $(call level_sdcs,$(1)) flow/common.tcl flow/asap7.tcl flow/$($(1)_design).cfg.tcl \
-                   flow/place.tcl flow/scan_stitch.tcl
-cts_inputs       = $(call level_sdcs,$(1)) flow/common.tcl flow/asap7.tcl flow/$($(1)_design).cfg.tcl \
-                   flow/cts.tcl $(PNR_HOOKS)
-route_inputs     = $(call level_sdcs,$(1)) flow/common.tcl flow/asap7.tcl flow/$($(1)_design).cfg.tcl \
-                   flow/route.tcl $(PNR_HOOKS)
-final_inputs     = $(call level_sdcs,$(1)) flow/common.tcl flow/asap7.tcl flow/$($(1)_design).cfg.tcl \
-                   flow/finish.tcl flow/views.tcl flow/merge_gds.py $(PNR_HOOKS)
+# Each stage's script comes first among the files that it runs. A level
+# with a script of its own for a stage lists it under its name.
+floorplan_files      := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl
+top_floorplan_files  := flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_pdn.tcl flow/top_pins.tcl
+place_files          := flow/place.tcl flow/scan_stitch.tcl
+top_place_files      := flow/top_place.tcl flow/top_scan_stitch.tcl
+cts_files            := flow/cts.tcl
+top_cts_files        := flow/top_cts.tcl
+route_files          := flow/route.tcl
+top_route_files      := flow/top_route.tcl
+top_eco_files        := flow/top_eco.tcl flow/top_common.tcl
+final_files          := flow/finish.tcl flow/views.tcl flow/merge_gds.py
+top_final_files      := flow/top_finish.tcl flow/views.tcl flow/merge_gds.py
+stage_files  = $(or $($(1)_$(2)_files),$($(2)_files))
+stage_script = $(firstword $(call stage_files,$(1),$(2)))
 
-# each stage's product, and the one that it reads
-synth_product     = $(call stage_dir,$(1),synth)/synth.v
-floorplan_product = $(call stage_dir,$(1),floorplan)/floorplan.odb
-place_product     = $(call stage_dir,$(1),place)/place.odb
-cts_product       = $(call stage_dir,$(1),cts)/cts.odb
-route_product     = $(call stage_dir,$(1),route)/route.odb
-final_product     = $(call stage_dir,$(1),final)/final.odb
-floorplan_source  = $(call synth_product,$(1))
-place_source      = $(call floorplan_product,$(1))
-cts_source        = $(call place_product,$(1))
-route_source      = $(call cts_product,$(1))
-final_source      = $(call route_product,$(1))
+# What each stage reads besides the previous stage's product. Every layout
+# stage runs the common set-up with the kit's and the level's settings.
+layout_inputs = $(call level_sdcs,$(1)) flow/common.tcl flow/asap7.tcl flow/macros.tcl \
+                flow/$($(1)_design).cfg.tcl flow/$($(1)_design).macros.tcl $(PNR_HOOKS)
+stage_inputs  = $(if $(filter synth,$(2)),$($(1)_rtl) $(call level_sdcs,$(1)) tools/synth.tcl,\
+                  $(call layout_inputs,$(1)) $(call stage_files,$(1),$(2))) $($(1)_block_views) $($(1)_$(2)_reads)
 
 # settings that change results, hashed with the files
 SETTINGS = $(TOOL_VERSIONS) | $(SYNTH_EFFORT) | $(VT_FLAVORS) | $(DONT_USE) | $(SLOW_LIBS)
 
+# a level's libraries, LEFs and cell lists where they differ from the kit's ($(1)_env)
 stage_env = DESIGN=$($(1)_design) STAGE_DIR=$(call stage_dir,$(1),$(2)) THREADS=$(THREADS) \
-            SDC=$(call level_sdc,$(1)) SYNTH_EFFORT=$(SYNTH_EFFORT)
+            SDC=$(call level_sdc,$(1)) SYNTH_EFFORT=$(SYNTH_EFFORT) $($(1)_env)
 
+layout_command    = $(call stage_env,$(1),$(2)) INPUT_DB=$(call stage_source,$(1),$(2)) $(3) \
+                    $(PNR_RUN) $(call stage_script,$(1),$(2))
 synth_command     = $(call stage_env,$(1),synth) RTL="$($(1)_rtl)" $(SYNTH_RUN)
-floorplan_command = $(call stage_env,$(1),floorplan) INPUT_NETLIST=$(call floorplan_source,$(1)) \
-                    $(PNR_RUN) flow/floorplan.tcl
-place_command     = $(call stage_env,$(1),place) INPUT_DB=$(call place_source,$(1)) \
-                    $(PNR_RUN) flow/place.tcl
-cts_command       = $(call stage_env,$(1),cts) INPUT_DB=$(call cts_source,$(1)) \
-                    $(PNR_RUN) flow/cts.tcl
-route_command     = $(call stage_env,$(1),route) INPUT_DB=$(call route_source,$(1)) \
-                    $(PNR_RUN) flow/route.tcl
-final_command     = { $(call stage_env,$(1),final) INPUT_DB=$(call final_source,$(1)) \
-                    ABSTRACT_DIR=$(call abstract_dir_of,$(1)) $(PNR_RUN) flow/finish.tcl && \
+floorplan_command = $(call stage_env,$(1),floorplan) INPUT_NETLIST=$(call stage_source,$(1),floorplan) \
+                    $(PNR_RUN) $(call stage_script,$(1),floorplan)
+place_command     = $(call layout_command,$(1),place)
+cts_command       = $(call layout_command,$(1),cts)
+route_command     = $(call layout_command,$(1),route)
+eco_command       = $(call layout_command,$(1),eco,ROUTE_SPEF=$(call stage_dir,$(1),route)/route.spef)
+final_command     = { $(call layout_command,$(1),final,ABSTRACT_DIR=$(call abstract_dir_of,$(1))) && \
                     $(call views_command,$(1)) && $(call gds_command,$(1)); }
 
-# the finish's timing views, one corner a session, and its GDS
+# The finish's timing views, one corner a session, each with the views of
+# the level's blocks at that corner ($(1)_corner_views), and its GDS with
+# the blocks' own layouts ($(1)_block_gds).
 abstract_dir_of = $(BUILD)/$($(1)_design)/abstract
 libs_slow     = $(SLOW_LIBS)
 libs_typical  = $(TYPICAL_LIBS)
@@ -84,10 +90,12 @@ views_command = for corner in slow typical fast; do \
                   INPUT_DB=$(call final_product,$(1)) SPEF=$(call stage_dir,$(1),final)/final.spef \
                   VIEW_SDC=constraints/$($(1)_design)_views.sdc \
                   CORNER_LIBS="$$$$(case $$$$corner in slow) echo '$(libs_slow)';; typical) echo '$(libs_typical)';; \
-                    *) echo '$(libs_fast)';; esac)" $(PNR_RUN) flow/views.tcl || exit 1; done
+                    *) echo '$(libs_fast)';; esac)$(if $($(1)_corner_views), $($(1)_corner_views))" $(PNR_RUN) flow/views.tcl || exit 1; done
 gds_command   = $(GDS_RUN) flow/merge_gds.py -rd def_file=$(call stage_dir,$(1),final)/final.def \
                   -rd out=$(call stage_dir,$(1),final)/final.gds -rd lyt=$(LAYER_MAP) \
-                  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" -rd allow_empty="$(NO_LAYOUT)"
+                  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $($(1)_macro_lefs)" -rd gds="$(strip $(CELL_GDS) $($(1)_block_gds))" \
+                  -rd allow_empty="$(NO_LAYOUT)"
+part_macro_lefs = $(MACRO_LEFS)
 
 # run a stage, keep its log and time, and show the log's tail if it fails
 define run_stage
@@ -103,51 +111,53 @@ define run_stage
 endef
 
 define stage_rules
-$(call stage_dir,$(1),$(2))/inputs.sha256: $(call $(2)_source,$(1)) FORCE
+$(call stage_dir,$(1),$(2))/inputs.sha256: $(call stage_source,$(1),$(2)) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(call $(2)_inputs,$(1)) $(call $(2)_source,$(1)); echo '$(SETTINGS)'; } | sha256sum > $$@.new
+	@{ sha256sum $(call stage_inputs,$(1),$(2)) $(call stage_source,$(1),$(2)); echo '$(SETTINGS)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(call $(2)_product,$(1)): $(call stage_dir,$(1),$(2))/inputs.sha256
+$(call stage_product,$(1),$(2)): $(call stage_dir,$(1),$(2))/inputs.sha256
 	$(call run_stage,$(1),$(2))
 
 .PHONY: $(1)-$(2) $(1)-$(2)-only
-$(1)-$(2): $(call $(2)_product,$(1))
+$(1)-$(2): $(call stage_product,$(1),$(2))
 
 $(1)-$(2)-only:
 	$(call run_stage,$(1),$(2))
 endef
 
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
-
 # the finish writes the final database, the GDS and the views
-.PHONY: part-finish
+.PHONY: part-finish top-finish
 part-finish: part-final
+top-finish: top-final
 
-# placed and routed pictures, and the early sign-off on the placed layout
+# placed and routed pictures
 part_picture := runs/mvm_partition_placed.png
 part_routed_picture := runs/mvm_partition_routed.png
 
-.PHONY: part-picture part-routed-picture part-early
-part-picture: $(call place_product,part)
+.PHONY: part-picture part-routed-picture
+part-picture: $(call stage_product,part,place)
 	DEF=$(call stage_dir,part,place)/place.def PICTURE=$(part_picture) $(IMAGE_RUN) flow/picture.tcl
 
 part-routed-picture: $(call final_product,part)
 	DEF=$(call stage_dir,part,final)/final.def PICTURE=$(part_routed_picture) $(IMAGE_RUN) flow/picture.tcl
 
-part-early: $(call place_product,part)
-	signoff run signoff/mvm_partition.toml -j $(THREADS) --early $(call stage_dir,part,place)/place.def \
-	  --out $(BUILD)/signoff_early_part
-
-# floorplan and scan of a level's placed database against its settings
+# The early sign-off on the placed layout, and its floorplan and scan
+# against the level's settings.
 check_floorplan = DESIGN=$(1) INPUT_DB=$(2) $(PNR_RUN) flow/check_floorplan.tcl
 
-.PHONY: part-check
-part-check: $(call place_product,part)
-	@$(call check_floorplan,$(part_design),$(call place_product,part)) > $(call stage_dir,part,place)/check.log 2>&1; \
-	  status=$$?; sed -n '/^floorplan and scan/,$$p' $(call stage_dir,part,place)/check.log; \
-	  if [ $$status -ne 0 ]; then grep -q '^FAIL\|^PASS' $(call stage_dir,part,place)/check.log || tail -5 $(call stage_dir,part,place)/check.log; fi; \
-	  exit $$status
+define check_rules
+.PHONY: $(1)-early $(1)-check
+$(1)-early: $(call stage_product,$(1),place)
+	signoff run signoff/$($(1)_design).toml -j $$(THREADS) --early $(call stage_dir,$(1),place)/place.def \
+	  --out $(BUILD)/signoff_early_$(1)
+
+$(1)-check: $(call stage_product,$(1),place)
+	@$(call check_floorplan,$($(1)_design),$(call stage_product,$(1),place)) > $(call stage_dir,$(1),place)/check.log 2>&1; \
+	  status=$$$$?; sed -n '/^floorplan and scan/,$$$$p' $(call stage_dir,$(1),place)/check.log; \
+	  if [ $$$$status -ne 0 ]; then grep -q '^FAIL\|^PASS' $(call stage_dir,$(1),place)/check.log || tail -5 $(call stage_dir,$(1),place)/check.log; fi; \
+	  exit $$$$status
+endef
 
 # timing of a stage's checkpoint in every mode at both corners, one session
 # each, with ideal clocks before the tree and extracted wires once routed
@@ -172,6 +182,9 @@ part-timing:
 	done; done
 
 include flow/top.mk
+
+$(foreach level,$(LEVELS),$(foreach stage,$($(level)_stages),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 # the project's own checks across the levels
 include flow/flat.mk

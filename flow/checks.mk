@@ -35,7 +35,8 @@ MIN_ANNOTATED_PCT ?= 90
 POWER_LOADS       := workload half idle
 
 part_check_env = DESIGN=$(part_design) THREADS=$(THREADS) SDC=$(call level_sdc,part) INPUT_DB=$(CHECK_PART_DB)
-top_check_env  = $(top_views) INPUT_DB=$(CHECK_TOP_DB)
+top_check_env  = DESIGN=$(top_design) THREADS=$(THREADS) SDC=$(call level_sdc,top) $(top_env) \
+                 INPUT_DB=$(CHECK_TOP_DB)
 
 # Run a check with its inputs in place, show its report, and pass only on
 # the report's last line. A session that stops early leaves no report, and
