@@ -41,7 +41,6 @@ final_product = $(call stage_product,$(1),final)
 floorplan_files      := flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl
 top_floorplan_files  := flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_pdn.tcl flow/top_pins.tcl
 place_files          := flow/place.tcl flow/scan_stitch.tcl
-top_place_files      := flow/top_place.tcl flow/top_scan_stitch.tcl
 cts_files            := flow/cts.tcl
 top_cts_files        := flow/top_cts.tcl
 route_files          := flow/route.tcl
