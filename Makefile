@@ -44,10 +44,8 @@ place_files          := flow/place.tcl flow/scan_stitch.tcl
 cts_files            := flow/cts.tcl
 top_cts_files        := flow/top_cts.tcl
 route_files          := flow/route.tcl
-top_route_files      := flow/top_route.tcl
 top_eco_files        := flow/top_eco.tcl flow/top_common.tcl
 final_files          := flow/finish.tcl flow/views.tcl flow/merge_gds.py
-top_final_files      := flow/top_finish.tcl flow/views.tcl flow/merge_gds.py
 stage_files  = $(or $($(1)_$(2)_files),$($(2)_files))
 stage_script = $(firstword $(call stage_files,$(1),$(2)))
 

@@ -74,6 +74,22 @@ proc extract_wires {name} {
   read_wires $::stage_dir/$name.spef
 }
 
+# Setup, then hold with hold_margin in hand, and setup again, since hold
+# buffers on the input ports take a few ps from their setup paths. A level
+# whose hold repair needs more buffers than the default share of the cells
+# sets hold_buffer_percent.
+proc repair_setup_and_hold {} {
+  set hold_options [list -hold_margin $::hold_margin]
+  if {[info exists ::hold_buffer_percent]} {
+    lappend hold_options -max_buffer_percent $::hold_buffer_percent
+  }
+  repair_timing -setup
+  repair_timing -hold {*}$hold_options
+  repair_timing -setup
+  detailed_placement
+  check_placement -verbose
+}
+
 proc write_stage {name} {
   write_db $::stage_dir/$name.odb
   write_def $::stage_dir/$name.def

@@ -12,7 +12,7 @@ check_placement -verbose
 write_stage final
 write_verilog $stage_dir/final.v
 
-# the partition's abstract, for the top
+# the level's abstract, the partition's for the top and the top's for the hand-off
 file mkdir $::env(ABSTRACT_DIR)
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
 

@@ -17,26 +17,24 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-set setup [worst_slack -max -corner slow]
-set hold [worst_slack -min -corner fast]
-puts [format "global route: setup wns %.1f ps (slow), hold wns %.1f ps (fast)" $setup $hold]
-if {$setup < -$route_slack_limit || $hold < -$route_slack_limit} {
-  report_stage global_route
-  error [format "route: timing after global route is %.1f / %.1f ps, beyond %.1f ps" $setup $hold $route_slack_limit]
-}
+puts [format "global route: setup wns %.1f ps (slow), hold wns %.1f ps (fast), before repair" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 # repair on the global routes, and route again what it touched
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
-detailed_placement
-check_placement -verbose
+repair_setup_and_hold
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage global_route
+report_corners global_route
 write_db $stage_dir/global_route.odb
+
+set setup [worst_slack -max -corner slow]
+set hold [worst_slack -min -corner fast]
+if {$setup < -$route_slack_limit || $hold < -$route_slack_limit} {
+  error [format "route: timing after repair on the global routes is %.1f / %.1f ps, beyond %.1f ps" $setup $hold $route_slack_limit]
+}
 
 # antennas by the technology LEF's rules, of which ASAP7's has none
 check_antennas -report_file $stage_dir/antenna.rpt
@@ -51,8 +49,7 @@ if {[file exists $stage_dir/route_drc.rpt]} {
 }
 puts "detailed route: $markers markers"
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
+# the database and DEF go ahead of extraction, which drops the router's patches
 write_stage route
 
 extract_wires route
