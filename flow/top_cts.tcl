@@ -1,55 +1,21 @@
 set corners {slow fast}
-source flow/top_common.tcl
+source flow/common.tcl
+source flow/clock_tree.tcl
 
 set block [ord::get_db_block]
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
-
-# The partitions' clock pins are sinks whose insertion delay comes from
-# their views, so the tree reaches each root gate that much before the
-# top's registers.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[step_options clock_tree]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-write_db $stage_dir/tree.odb
+build_clock_tree
 
 # clock arrivals: top registers by clock, and each partition's clock pin
 # with the partition's own register latency (partition_latency)
-proc clock_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 1 $pin]
-  if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
-    error "no rising clock at [get_full_name $pin]"
-  }
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    puts "no arrival at [get_full_name $pin] ($corner): $early:$late"
-    return {}
-  }
-  list $early $late
-}
-
-proc register_arrivals {clock corner} {
-  set low 1e9
-  set high -1e9
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
-    set arrival [clock_arrival $pin $corner]
-    if {![llength $arrival]} continue
-    lassign $arrival early late
-    set low [expr {min($low, $early)}]
-    set high [expr {max($high, $late)}]
-  }
-  list $low $high
-}
-
 proc report_clock_pins {file} {
   set report [open $file w]
   set window {}
   foreach corner $::corners {
     foreach clock {core_clk axi_clk tck} {
-      lassign [register_arrivals $clock $corner] low high
+      lassign [register_arrivals $corner $clock] low high
       puts $report [format "%-5s %-8s registers                  %6.1f to %6.1f ps" $corner $clock $low $high]
     }
-    lassign [register_arrivals core_clk $corner] low high
+    lassign [register_arrivals $corner core_clk] low high
     lassign [dict get $::partition_latency $corner] inner_low inner_high
     foreach {index inst} [partitions] {
       lassign [clock_arrival [get_pins [$inst getName]/core_clk] $corner] early late
@@ -125,33 +91,13 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# The constraints are read again once the tree is built, since the port
-# budgets count from the registers' mean clock arrival.
-set clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-puts [format "tree built, before repair: setup wns %.1f ps (slow), hold wns %.1f ps (fast)" \
-  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 # The 2,048 stream inputs each need about 100 ps of hold at the slow
-# corner, more buffers than the repair's default share of the cells.
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-repair_timing -setup
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-report_stage cts
-report_corners cts
+# corner, more buffers than the repair's default share of the cells
+# (hold_buffer_percent).
+read_constraints_on_tree
+repair_on_tree
 set window [report_both clock_pins]
-set report [open $stage_dir/clock_pins.rpt a]
-foreach corner $corners {
-  with_output_to_variable text [list report_clock_latency -corner $corner -include_internal_latency]
-  puts $report $text
-}
-close $report
+report_latency $stage_dir/clock_pins.rpt
 write_stage cts
 
 dict for {corner range} $window {
