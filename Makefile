@@ -128,16 +128,20 @@ endef
 part-finish: part-final
 top-finish: top-final
 
-# placed and routed pictures
-part_picture := runs/mvm_partition_placed.png
-part_routed_picture := runs/mvm_partition_routed.png
+# Placed and routed pictures, each level with its own layers and size
+# ($(1)_picture_view). The partition's show its cells and macros under the
+# M4 and M6 straps, at 0.2 um a pixel.
+part_picture_view = PICTURE_LAYERS="M4 M6" PICTURE_HIDDEN="" PICTURE_SIZE="-resolution 0.2"
+picture_command   = DEF=$(2) PICTURE=$(3) $($(1)_picture_view) $(IMAGE_RUN) flow/picture.tcl
 
-.PHONY: part-picture part-routed-picture
-part-picture: $(call stage_product,part,place)
-	DEF=$(call stage_dir,part,place)/place.def PICTURE=$(part_picture) $(IMAGE_RUN) flow/picture.tcl
+define picture_rules
+.PHONY: $(1)-picture $(1)-routed-picture
+$(1)-picture: $(call stage_product,$(1),place)
+	$(call picture_command,$(1),$(call stage_dir,$(1),place)/place.def,runs/$($(1)_design)_placed.png)
 
-part-routed-picture: $(call final_product,part)
-	DEF=$(call stage_dir,part,final)/final.def PICTURE=$(part_routed_picture) $(IMAGE_RUN) flow/picture.tcl
+$(1)-routed-picture: $(call final_product,$(1))
+	$(call picture_command,$(1),$(call stage_dir,$(1),final)/final.def,runs/$($(1)_design)_routed.png)
+endef
 
 # The early sign-off on the placed layout, and its floorplan and scan
 # against the level's settings.
@@ -181,7 +185,7 @@ part-timing:
 include flow/top.mk
 
 $(foreach level,$(LEVELS),$(foreach stage,$($(level)_stages),$(eval $(call stage_rules,$(level),$(stage)))))
-$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level)))$(eval $(call check_rules,$(level))))
 
 # the project's own checks across the levels
 include flow/flat.mk

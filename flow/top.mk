@@ -34,21 +34,14 @@ top_corner_views = $(abstract_dir)/$(part_design)_$$$${corner}.lib
 top_macro_lefs   = $(top_lefs)
 top_block_gds    = $(part_gds)
 
+# pictures of the top's cells and partitions by their M1 shapes, with the grid hidden
+top_picture_view = PICTURE_LAYERS=M1 PICTURE_HIDDEN="Nets/Power Nets/Ground" PICTURE_SIZE="-width 3000" \
+                   MACRO_LEFS="$(top_lefs)"
+
 $(call stage_dir,top,synth)/inputs.sha256: | $(abstract_views) $(abstract_lef)
 
 top_final_product := $(call final_product,top)
 top_abstract_dir  := $(call abstract_dir_of,top)
-
-# placed and routed pictures
-top_picture        := runs/$(top_design)_placed.png
-top_routed_picture := runs/$(top_design)_routed.png
-
-.PHONY: top-picture top-routed-picture
-top-picture: $(call stage_product,top,place)
-	DEF=$(top_dir)/place/place.def PICTURE=$(top_picture) MACRO_LEFS="$(top_lefs)" $(IMAGE_RUN) flow/top_picture.tcl
-
-top-routed-picture: $(top_final_product)
-	DEF=$(top_dir)/final/final.def PICTURE=$(top_routed_picture) MACRO_LEFS="$(top_lefs)" $(IMAGE_RUN) flow/top_picture.tcl
 
 # Sign-off feeds the top at the bump plan's points. The list is generated
 # from the floorplan and committed, since the configuration is read as it is.
