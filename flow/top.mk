@@ -70,3 +70,12 @@ handoff: $(call final_product,part) $(top_final_product)
 	    constraints/$${design}_common.sdc $$out/ || exit 1; \
 	done
 	@cd $(handoff_dir) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS && cat SHA256SUMS
+
+# The README's picture of the floorplan, from the final GDS: the partitions
+# with their SRAMs, the cells of the band and the row channel, and the mesh.
+top_floorplan_picture := runs/$(top_design)_floorplan.png
+
+.PHONY: top-readme-picture
+top-readme-picture: $(top_final_product)
+	$(GDS_RUN) flow/floorplan_picture.py -rd gds=$(top_dir)/final/final.gds -rd lefs="$(MACRO_LEFS)" \
+	  -rd empty="$(NO_LAYOUT)" -rd width=1000 -rd out=$(top_floorplan_picture)

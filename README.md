@@ -8,7 +8,11 @@ tomographic matrix into 512 new commands. Both matrices stream in from package m
 eight hardened partitions, `mvm_partition`, each with 14 multiply-accumulate lanes and ten
 SRAMs (80 in all).
 
-![routed top](runs/levanzo_mvm_routed.png)
+![floorplan of the top](runs/levanzo_mvm_floorplan.png)
+
+The picture shows the top's final GDS, drawn by `make top-readme-picture` in the run of
+runs/2026-12-23_flow_sharing.rst: the eight partitions with their SRAMs (orange) and cells,
+the band and the row channel with the top's cells, and the M8 (red) and M9 (blue) mesh.
 
 **Status: not signed off.** Both levels are routed to GDS with every stage made by `make`.
 The partition's whole sign-off run gives SIGNOFF PASS (27 checks). The top's whole run passes
@@ -77,6 +81,7 @@ Yosys, Verilator and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
     make part-final                   # the partition from synthesis to GDS, LEF and Liberty views
     make top-final                    # the top from synthesis through routing, ECO and GDS
     make handoff                      # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make top-readme-picture           # the floorplan picture above, from the top's final GDS
     make part-check top-check         # floorplan and scan targets on the placed layouts
     make flat-timing                  # both levels flat, every mode at SS and FF, and core skew
     make equiv-part equiv-top         # the last netlist of each level against its RTL
