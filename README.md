@@ -129,8 +129,8 @@ both levels' final DEF and GDS to the same bytes as the layouts signed off here.
   the mean arrival over both levels, so port paths are shown there and not judged.
 - The scan simulation shifts only, with no capture cycle, and the activity runs start from a
   random two-state state.
-- The top's stage scripts repeat parts of the partition's (common set-up, tree, routing,
-  placement and pictures) rather than sharing them.
+- The floorplan, grid, pin and ECO scripts are still kept per level, and so are the tree
+  stage's checks of the hard blocks' clock pins.
 - The SRAM clock pins stay on the leaves that the tree builder gives them. The tree stage
   checks that they lie within the registers' arrivals.
 - Power and drop figures rest on the typical-only fakeram Liberty, so they are estimates.
