@@ -121,3 +121,15 @@ max = 511
 figure = "latency_margin_cycles"
 value = "512 * bench_row_groups + 64 - bench_latency_cycles"
 min = 0
+
+# outline at RTL freeze: partitions at 63% utilization, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 151400
+
+# about 2.2:1, long side south
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 2.0
+max = 2.4

@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline at RTL freeze: 63% utilization of the area that the macros leave
+[[goal]]
+figure = "die_area_um2"
+max = 14400
