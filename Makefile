@@ -177,6 +177,18 @@ include flow/top.mk
 include flow/flat.mk
 include flow/checks.mk
 
+# Power, cell-share and drop tables of the hand-off, from the reports of
+# the checks above. Run the checks first, since the tables fail on a report
+# older than the views that it read.
+handoff_reports := $(checks_dir)/power/ratios.rpt \
+                   $(foreach load,$(POWER_LOADS),$(addprefix $(checks_dir)/power/$(load)/,inputs.txt srams.tsv instances.rpt)) \
+                   $(checks_dir)/shares/part.rpt $(checks_dir)/shares/top.rpt \
+                   $(checks_dir)/ir_part/ir.rpt $(checks_dir)/ir_top/ir.rpt
+
+.PHONY: handoff-tables
+handoff-tables: $(handoff_reports)
+	python3 scripts/handoff_tables.py --checks-dir $(checks_dir) --out doc/power_tables.rst
+
 .PHONY: FORCE clean-part clean-top
 FORCE:
 
