@@ -32,7 +32,8 @@ def read_report(path):
         if not match:
             raise ValueError("{}: unparsed line '{}'".format(path, line))
         chains[int(match.group(1))] = {"clock": match.group(2), "length": int(match.group(3)),
-                                       "first": match.group(4).replace("\\", "")}
+                                       "first": match.group(4).replace("\\", ""),
+                                       "last": match.group(5).replace("\\", "")}
     return chains
 
 
