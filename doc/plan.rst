@@ -8,9 +8,58 @@ TAP and the BIST control. It places eight copies of one hardened partition,
 multiply-accumulate lanes. The ports and registers are specified in the interface
 specification. This document covers the microarchitecture, clocking, floorplan and budgets.
 
-The package ``mvm_pkg`` holds every size. L (``LANES``) is 14, the largest of the accepted
-range, because the first synthesis gave fewer cells than the estimate at every L (see the run
-records).
+The package ``mvm_pkg`` holds every size. L (``LANES``) is 14, where the requirements plan L
+at 12. At 14, the top of the accepted range of 6 to 14, a partition still stays below the
+estimate of 37,000 cells, so the block is planned at that size and not at the estimate's.
+Size gives the reason and the counts of the final layouts.
+
+Size
+----
+
+The first synthesis of the partition gave 23,710 cells at L = 12 and 26,815 at L = 14, and a
+lane costs about 1,550 cells (run record, Lane count from the first synthesis). No L in the
+accepted range therefore reaches the estimate of 37,000 cells a partition. L is set at 14, the
+nearest to the estimate, and nothing is added to reach a size, so the block is smaller than the
+requirements' estimates. The planned size is that of the final layouts below.
+
+Placed cells are the standard cells of the final database, tap and fill cells left out, with
+the SRAMs and, at the top, the partitions counted apart. The partition's figures come from its
+whole sign-off run that gave SIGNOFF PASS, and the top's from its third whole sign-off run
+(run record, Whole sign-off runs of the top), each the figures ``synth_cells`` and
+``placed_cells`` of the run's report. ``make check-shares`` counts the same placed cells on
+both final databases, 319,498 for the whole design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Copies
+     - Synthesized cells
+     - Placed cells
+     - Estimate
+   * - ``mvm_partition``
+     - 8
+     - 26,776 each
+     - 31,371 each
+     - 37,000 each
+   * - ``levanzo_mvm``, top cells
+     - 1
+     - 25,290
+     - 68,530
+     - 30,000
+   * - whole design
+     -
+     - 239,498
+     - 319,498
+     - about 330,000
+
+The whole design places 10,502 cells (3.2%) fewer than the requirements' 330,000. A partition
+places 85% of its estimate. The top places more than twice its estimate, because its layout
+adds 43,240 cells to the synthesized netlist (port buffers, repeaters on the long wires between
+the band, the channels and the partitions, the clock tree and hold repair). The split among
+these was not counted. The partition's layout adds 4,595 cells. These counts are those of the
+layouts that the last whole sign-off runs read. The layouts are rebuilt on every change of the
+grid or the flow, and the counts move with them.
 
 Data flow
 ---------
