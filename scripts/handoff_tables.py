@@ -476,8 +476,8 @@ def main():
     out += heading("SRAM power (estimate)")
     figures = ", ".join("{} mW for a {}".format(value, cell) for cell, value in ratios["sram_mw"].items())
     out.append("Run: ``make check-power``, as above, with the SRAM enables' activity from the same SAIF. "
-               "The fakeram models have a typical view only, and the kit does not characterize their power, "
-               "so both columns are estimates. The requirements' column takes {} accessed on every cycle and "
+               "The fakeram macros are the kit's stand-ins, with a typical view only, so both columns "
+               "are estimates. The requirements' column takes {} accessed on every cycle and "
                "{} mW disabled, weighted by each macro's access rate. The Liberty column is the typical "
                "fakeram Liberty's internal, switching and leakage power at the same activity.".format(
                    figures, ratios["sram_off_mw"]))
