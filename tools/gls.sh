@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# usage: tools/gls.sh scan part|top, tools/gls.sh bist, tools/gls.sh activity LOAD..., with the
-# settings of tools/gls.mk in the environment
+# usage: tools/gls.sh scan part|top, tools/gls.sh capture part|top, tools/gls.sh bist,
+# tools/gls.sh activity LOAD..., with the settings of tools/gls.mk in the environment
 set -u
 cd "$(dirname "$0")/.."
 
@@ -103,6 +103,72 @@ scan() {
   result=$(grep -E "^SCAN SHIFT (PASS|FAIL)" "$log") || fail "no result line in $log"
   echo "$result ($level, $((SECONDS - start)) s, $log)"
   [[ $result == "SCAN SHIFT PASS"* ]] || exit 1
+}
+
+# load, capture and unload every chain of one level, once in four states and once in two
+capture() {
+  local level=$1
+  local dir=$out/scan_capture/$level part top dut=mvm_partition
+  local trace_options=() netlists=() defines=()
+  [[ $level == part || $level == top ]] || fail "level part or top, not $level"
+  [ -n "${GATE_HOLD:-}" ] && dir=${dir}_held
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  [ -f "$GLS_PART_SCAN" ] || fail "missing $GLS_PART_SCAN"
+  netlist_of part part "$GLS_PART_NETLIST" "$dir"
+  trace_options=(--part-netlist "$part" --part-report "$GLS_PART_SCAN")
+  if [ "$level" = top ]; then
+    [ -f "$GLS_TOP_SCAN" ] || fail "missing $GLS_TOP_SCAN"
+    netlist_of top top "$GLS_TOP_NETLIST" "$dir"
+    trace_options+=(--top-netlist "$top" --top-report "$GLS_TOP_SCAN")
+    defines=(+define+SCAN_TOP)
+    dut=levanzo_mvm
+  fi
+  if [ -n "${GATE_HOLD:-}" ]; then
+    trace_options+=(--hold "$GATE_HOLD" --hold-part "$dir/part_held.v" --hold-top "$dir/top_held.v")
+  fi
+  python3 scripts/scan_capture.py "${trace_options[@]}" --flops "$dir/flops.txt" --gates "$dir/gates.txt" \
+    --probes "$dir/scan_capture_probes.svh" > "$dir/chains.log" 2>&1 ||
+    { cat "$dir/chains.log"; fail "no chain table"; }
+  cat "$dir/chains.log"
+
+  # the copy with the gate held replaces its netlist
+  [ -f "$dir/part_held.v" ] && part=$dir/part_held.v
+  [ "$level" = top ] && [ -f "$dir/top_held.v" ] && top=$dir/top_held.v
+  netlists=("$part")
+  [ "$level" = top ] && netlists+=("$top")
+  cell_models "$dir" "${netlists[@]}"
+  { echo rtl/mvm_pkg.sv; models_after "$dir"; printf '%s\n' "${netlists[@]}"; echo tb/scan_capture_tb.sv; } \
+    > "$dir/files.f"
+  check_files "$dir/files.f"
+
+  # The two-state run starts the SRAMs and the non-scan flops from random values, so that no
+  # D pin is unknown at capture.
+  local failed=0 states
+  for states in four two; do
+    local log=$dir/capture_$states.log start=$SECONDS state_options=()
+    [ "$states" = two ] && state_options=(--two-state=random:1 --two-state-module "$dut" +two_state)
+    timeout "${GLS_CAPTURE_TIMEOUT:-1800}" poppy sim -f "$dir/files.f" --top scan_capture_tb --timescale 1ns/1ps \
+      --threads 1 --build-threads 2 --seed 1 "${defines[@]}" "${state_options[@]}" "+incdir+$dir" \
+      "+flops=$dir/flops.txt" "+gates=$dir/gates.txt" > "$log" 2>&1
+    local status=$?
+    grep -E "^SCAN chain .*FAIL" "$log" | head -8
+    grep -E "^SCAN gate .*([1-9][0-9]* unloaded wrong|unchecked)" "$log" | head -8
+    grep -E "^SCAN ERROR" "$log" | head -4
+    grep -E "^SCAN (pattern [0-9]+|load|capture):" "$log"
+    local result
+    if [ "$status" -ne 0 ]; then
+      echo "GLS FAIL: capture: poppy exited with $status in $states states, see $log"
+      failed=1
+    elif ! result=$(grep -E "^SCAN CAPTURE (PASS|FAIL)" "$log"); then
+      echo "GLS FAIL: capture: no result line in $log"
+      failed=1
+    else
+      echo "$result ($level, $states states, $((SECONDS - start)) s, $log)"
+      [[ $result == "SCAN CAPTURE PASS"* ]] || failed=1
+    fi
+  done
+  [ "$failed" -eq 0 ] || exit 1
 }
 
 # BIST through the TAP on both netlists, in four states, with the march monitor in every SRAM
@@ -231,6 +297,7 @@ PY
 
 case $step in
   scan) scan "$@" ;;
+  capture) capture "$@" ;;
   bist) bist ;;
   activity) activity "$@" ;;
   *) fail "unknown step" ;;
