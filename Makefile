@@ -201,7 +201,7 @@ clean-part clean-top: clean-%:
 # step_make, so that make -n only lists them.
 step_make = $(MAKE)
 signoff_steps := part-final top-final handoff part-check top-check sim4 flat-timing equiv-part equiv-top \
-                 check-shares scan-shift gls-bist gls-activity check-power check-ir
+                 check-shares scan-shift scan-capture gls-bist gls-activity check-power check-ir
 
 .PHONY: signoff
 signoff:
