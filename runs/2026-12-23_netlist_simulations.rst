@@ -29,8 +29,139 @@ flops (354 and 355). A copy of a netlist with one flop's scan input tied to 0
     SCAN SHIFT FAIL: 8 of 160 chains (top, 2 s, build/gls/scan_top/scan.log)
 
 The second is a partition chain cut inside the partition's netlist, which the top holds eight
-times. A missing stitch report and a chain length given wrong also failed. The run shifts
-only: no capture cycle is simulated.
+times. A missing stitch report and a chain length given wrong also failed. The capture cycle
+is simulated by the scan capture run below.
+
+Scan capture
+------------
+
+``make scan-capture`` was run at commit b586cc9 on the final netlists rebuilt on 2026-12-23
+(SHA-256 of final.v beginning 4723dd620bf7 for the partition and 15050a73d175 for the top),
+with the stitch reports of the same layouts. The chains are first traced through each
+netlist, backwards from scan_out[n] to scan_in[n] through buffers, inverters and, at the top,
+the partitions' scan pins. Every traced chain must match its stitch report in length and in
+its first and last flop. The trace gives each flop's position, the inversions on its way in
+and out, and the clock gates between it and its clock port.
+
+Every clock pulses together at 10 ns with test_mode at 1. Each of four pseudo-random patterns
+is shifted in while the one before is shifted out, and every chain flop's QN is then read by
+its hierarchical name and compared with the pattern. scan_en is set to 0, the data and control
+inputs take random values (the resets stay released), and the D pin of every chain flop is
+read 0.5 ns before one capture pulse. Each bit shifted out afterwards must equal the D that
+its flop saw, so a flop whose clock gate stays closed in capture keeps its loaded value and
+fails wherever that value differs from D.
+
+Each level runs twice. In four states the SRAM contents and the non-scan flops start unknown,
+so a flop whose D is unknown at capture is counted and left out of the comparison. In two
+states, starting from random values, no value can be unknown, so every flop is compared and
+an unknown D fails the run. A clock gate none of whose flops changed in capture in any
+pattern is reported as unchecked and also fails the run, because holding it closed would not
+be seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - States
+     - Chains
+     - Flops
+     - Captures compared
+     - D unknown
+     - Changed by the capture
+     - Mismatches
+     - Time (s)
+   * - partition
+     - four
+     - 16
+     - 4,065
+     - 16,031
+     - 229
+     - 2,683
+     - 0
+     - 3
+   * - partition
+     - two
+     - 16
+     - 4,065
+     - 16,260
+     - 0
+     - 2,812
+     - 0
+     - 2
+   * - top
+     - four
+     - 160
+     - 43,290
+     - 167,225
+     - 5,935
+     - 44,206
+     - 0
+     - 39
+   * - top
+     - two
+     - 160
+     - 43,290
+     - 173,160
+     - 0
+     - 47,205
+     - 0
+     - 10
+
+::
+
+    SCAN CAPTURE PASS: 16 chains, 4065 flops, 4 patterns, 16260 captures compared, 0 with D unknown, 9 clock gates (part, two states, 2 s, build/gls/scan_capture/part/capture_two.log)
+    SCAN CAPTURE PASS: 160 chains, 43290 flops, 4 patterns, 173160 captures compared, 0 with D unknown, 99 clock gates (top, two states, 10 s, build/gls/scan_capture/top/capture_two.log)
+
+The whole target took 67 s. No load error and no unknown bit shifted out occurred in any run.
+In four states the unknown D pins of the partition were all in the first pattern (224
+matrix_value registers of the lanes and five BIST fail flags). At the top they were the
+registers loaded from SRAM read data (the lanes' matrix_value and vector_value, the vector
+port's held, low and high words), a few BIST fail flags and up to 63 flops of the TAP's data
+shift register, from 2,035 in the first pattern down to 679 in the fourth.
+
+The trace found 9 clock gates in the partition and 99 at the top (27 of the top and 9 in each
+of the eight partitions, the top's root gate of each partition above them). Every test enable
+comes from test_mode, every chain flop is clocked without inversion, and 63 chain flops of
+the top sit behind no gate. No gate was left unchecked: the fewest changed captures behind one
+gate were 15 (the matrix gate of partition 1, whose inputs come from the top) and 16 (the AXI
+register gate), and 59 in the partition's own run.
+
+A gate held closed in capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``GATE_HOLD=NAME`` writes a copy of the netlist that holds the named gate into the run's
+folder, with the gate's ENA at 0 and its test enable on scan_en, so that it still opens in
+shift and stays closed in capture. The netlists in build/ are left as they are. Both runs failed, with every mismatch behind
+the held gate and no load error, so the shift was not affected::
+
+    make scan-capture-part GATE_HOLD=u_gate_mat.u_cell
+    scan capture: u_gate_mat.u_cell held closed in capture in build/gls/scan_capture/part_held/part_held.v, 244 chain flops behind it
+    SCAN gate u_gate_mat.u_cell: 244 flops, 976 compared, 349 changed by the capture, 349 unloaded wrong
+    SCAN CAPTURE FAIL: 6 of 16 chains, 349 mismatches, 0 unloaded unknown, 0 load errors, 229 with D unknown, 0 of 9 clock gates unchecked (part, four states, 3 s, build/gls/scan_capture/part_held/capture_four.log)
+    SCAN CAPTURE FAIL: 6 of 16 chains, 349 mismatches, 0 unloaded unknown, 0 load errors, 0 with D unknown, 0 of 9 clock gates unchecked (part, two states, 2 s, build/gls/scan_capture/part_held/capture_two.log)
+
+    make scan-capture-top 'GATE_HOLD=u_clock_reset.partition[3].u_root_gate.u_cell'
+    scan capture: u_clock_reset.partition[3].u_root_gate.u_cell held closed in capture in build/gls/scan_capture/top_held/top_held.v, 4065 chain flops behind it
+    SCAN CAPTURE FAIL: 16 of 160 chains, 3329 mismatches, 0 unloaded unknown, 0 load errors, 5935 with D unknown, 0 of 99 clock gates unchecked (top, four states, 39 s, build/gls/scan_capture/top_held/capture_four.log)
+    SCAN CAPTURE FAIL: 16 of 160 chains, 3842 mismatches, 0 unloaded unknown, 0 load errors, 0 with D unknown, 0 of 99 clock gates unchecked (top, two states, 11 s, build/gls/scan_capture/top_held/capture_two.log)
+
+The first run failed on chains 0, 1, 2, 10, 11 and 15, which hold the matrix gate's flops,
+the second on chains 48 to 63 of partition 3. The mismatches equal the captures that changed
+behind the held gate. The two runs took 9 s and 59 s.
+
+The trace also failed on its own inputs. While the top was being rebuilt, its new stitch
+report met the earlier final netlist, and the top's chains (142 to 159 among them) were
+reported with first and last flops other than the report's. A report with every length one
+short, a gate name that no netlist holds and a missing report failed before the simulation.
+The bench failed on a gate table with a gate that clocks no flop (reported unchecked), and on
+a four-state run given the two-state rule (229 unknown D pins). ``make scan-shift`` passed afterwards on the same
+netlists in 14 s (``SCAN SHIFT PASS`` for 16 chains and 4,065 flops, and 160 chains and 43,290
+flops).
+
+The run is zero-delay and checks logic only: capture timing, at-speed launch and capture, and
+skew between the clock domains (all pulsed in phase) are not checked. The patterns are
+pseudo-random, so no fault coverage is measured, and the 24 non-scan flops of the top are not
+observed.
 
 BIST through the TAP
 --------------------

@@ -38,6 +38,7 @@ runs/2026-12-23_netlist_simulations.rst.
 | Idle and half-load standard-cell power | at most 15% and 58% of full load | 3.1% and 53.7% (253.3 mW full) | `make check-power` |
 | Static drop at 1.25 x full load | 3% in all (0.5% partition, 2.5% top) | partition 0.39%, top 1.86% (own table); sign-off: partition 0.24%, top 3.58% at 1.0 x (open, tool) | `make check-ir`, sign-off ir |
 | Scan chains | at most 500 flops, one clock each | 16 of 255 a partition, 160 at the top, longest 355 | `make scan-shift` |
+| Scan capture | every clock gate transparent in capture | 43,290 flops, 0 mismatches, 99 of 99 gates exercised | `make scan-capture` |
 | Memory BIST through the TAP | every macro, final netlist | 80 of 80 pass | `make gls-bist` |
 | Equivalence of the last netlists | proved | partition 448 s, top 11 s (8 threads) | CI of commit b49b8e5 |
 | Mutants caught | 85% over all modules, 70% in control | top 26/30 and 18/20, partition 27/30 and 18/20 | top and partition sign-off |
@@ -56,11 +57,11 @@ Liberty, so they are estimates.
 | rtl/ | SystemVerilog RTL, one module per file |
 | sim/ | simulation models of the two SRAM macros (with a stuck-bit hook and a march monitor), the clock-gate cell and the kit's sequential cells |
 | model/ | Python reference model and the generator of the testbench vectors |
-| tb/ | the self-checking top-level testbench, the four-state reset bench and the scan shift bench |
+| tb/ | the self-checking top-level testbench, the four-state reset bench and the scan shift and capture benches |
 | tests/ | model tests, and the generated vectors in tests/cases/ |
 | constraints/ | SDC per level and mode (func, shift, bist), and the layout and view files |
 | flow/ | stage scripts (floorplan, grid, scan, placement, clock tree, routing, ECO, finish, checks) and settings by level |
-| scripts/ | the CI script, bump plan, report tables, cell models and chain lengths |
+| scripts/ | the CI script, bump plan, report tables, cell models, chain lengths and the chain tracer of the capture bench |
 | tools/ | the tool include, the synthesis script, the hooks, the simulation and equivalence scripts, and the notes on which tool runs each step |
 | signoff/ | sign-off configurations, the locked limits and the open items |
 | runs/ | the table of runs (runs.csv), sign-off figures (signoff.csv), run records and layout pictures |
@@ -82,6 +83,7 @@ Yosys, Verilator and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
     make equiv-part equiv-top         # the last netlist of each level against its RTL
     make check-shares                 # clock-gated flops and SLVT share
     make scan-shift gls-bist          # shift through every chain, BIST through the TAP
+    make scan-capture                 # load, one capture pulse and unload on every chain
     make gls-activity check-power     # gate-level activity, and the power ratios
     make check-ir                     # static drop at 1.25 x full load, per rail and level
     make sim4                         # four-state check of the outputs after reset
@@ -122,8 +124,9 @@ both levels' final DEF and GDS to the same bytes as the layouts signed off here.
 - Flat timing gives the bist mode the func mode's figures, because the partitions' BIST select
   is a register inside them that the top's constraints do not hold. Its port budgets count from
   the mean arrival over both levels, so port paths are shown there and not judged.
-- The scan simulation shifts only, with no capture cycle, and the activity runs start from a
-  random two-state state.
+- The scan capture run is zero-delay with every clock in phase, so it checks the capture logic
+  and the clock gates but not capture timing, and its patterns are pseudo-random with no fault
+  coverage. The activity runs start from a random two-state state.
 - The top's stage scripts repeat parts of the partition's (common set-up, tree, routing,
   placement and pictures) rather than sharing them.
 - The SRAM clock pins stay on the leaves that the tree builder gives them. The tree stage
