@@ -56,7 +56,7 @@ route_source      = $(call cts_product,$(1))
 final_source      = $(call route_product,$(1))
 
 # settings that change results, hashed with the files
-SETTINGS = $(TOOL_VERSIONS) | $(SYNTH_EFFORT) | $(VT_FLAVORS) | $(DONT_USE) | $(SLOW_LIBS)
+SETTINGS = $(TOOL_VERSIONS) | $(THREADS) | $(SYNTH_EFFORT) | $(VT_FLAVORS) | $(DONT_USE) | $(SLOW_LIBS)
 
 stage_env = DESIGN=$($(1)_design) STAGE_DIR=$(call stage_dir,$(1),$(2)) THREADS=$(THREADS) \
             SDC=$(call level_sdc,$(1)) SYNTH_EFFORT=$(SYNTH_EFFORT)
@@ -105,8 +105,9 @@ endef
 define stage_rules
 $(call stage_dir,$(1),$(2))/inputs.sha256: $(call $(2)_source,$(1)) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(call $(2)_inputs,$(1)) $(call $(2)_source,$(1)); echo '$(SETTINGS)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	{ sha256sum $(call $(2)_inputs,$(1)) $(call $(2)_source,$(1)); echo '$(SETTINGS)'; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(call $(2)_product,$(1)): $(call stage_dir,$(1),$(2))/inputs.sha256
 	$(call run_stage,$(1),$(2))

@@ -106,8 +106,9 @@ endef
 define top_stage_rules
 $(top_dir)/$(1)/inputs.sha256: $(top_$(1)_source) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(top_$(1)_inputs) $(top_$(1)_source); echo '$(SETTINGS)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	{ sha256sum $(top_$(1)_inputs) $(top_$(1)_source); echo '$(SETTINGS)'; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(top_$(1)_product): $(top_dir)/$(1)/inputs.sha256
 	$(call run_top_stage,$(1))
