@@ -2,22 +2,20 @@
 # runs each check of the landing, keeps going after a failure, and ends on a count
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.result
 
+# one line a check when it ends, since lanes run side by side
 check() {
   local name=$1
   shift
-  echo "== $name"
+  local start=$SECONDS
   if "$@" > "build/ci/$name.log" 2>&1; then
-    echo "   pass"
-    passed=$((passed + 1))
+    echo pass > "build/ci/$name.result"
+    echo "== $name: pass ($((SECONDS - start)) s)"
   else
-    echo "   FAIL (last lines of build/ci/$name.log)"
+    echo fail > "build/ci/$name.result"
+    echo "== $name: FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log"
     tail -15 "build/ci/$name.log" | sed 's/^/   /'
-    failed=$((failed + 1))
-    failures+=("$name")
   fi
 }
 
@@ -29,23 +27,65 @@ run_signoff() {
   tail -1 "$out.txt" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) '
 }
 
-check model_tests python3 -m pytest -q tests
-check partition_function run_signoff build/ci/so_partition signoff/mvm_partition.toml --only lock,design,bench,coverage
-check top_function run_signoff build/ci/so_top signoff/levanzo_mvm.toml --only lock,design,bench,coverage,mutants
-check four_state make sim4
+# Three lanes on 15 cores: the function checks on seven, the flow on eight
+# (the top's layout at 8 threads, so that it repeats the committed runs),
+# and the partition's checks on what the flow leaves while the top builds.
+function_lane() {
+  check model_tests python3 -m pytest -q tests
+  check partition_function run_signoff build/ci/so_partition signoff/mvm_partition.toml -j 3 \
+    --only lock,design,bench,coverage
+  check four_state make sim4
+}
+
+top_function_lane() {
+  check top_function run_signoff build/ci/so_top signoff/levanzo_mvm.toml -j 4 \
+    --only lock,design,bench,coverage,mutants
+}
+
+partition_lane() {
+  check partition_check make part-check
+  check partition_early run_signoff build/ci/so_partition_early signoff/mvm_partition.toml -j 2 \
+    --early build/mvm_partition/place/place.def
+  check partition_layout run_signoff build/ci/so_partition_layout signoff/mvm_partition.toml -j 2 \
+    --only routing,slack
+  check partition_shares make -s check-shares-part
+  check partition_equiv make equiv-part THREADS=3
+}
 
 # both levels to GDS, the partition first since the top reads its views
-check partition_flow make part-final
-check partition_check make part-check
-check partition_early run_signoff build/ci/so_partition_early signoff/mvm_partition.toml --early build/mvm_partition/place/place.def
-check partition_layout run_signoff build/ci/so_partition_layout signoff/mvm_partition.toml --only routing,slack
-check partition_shares make -s check-shares-part
-check partition_equiv make equiv-part
-check top_flow make top-final
-check top_check make top-check
-check top_early run_signoff build/ci/so_top_early signoff/levanzo_mvm.toml --early build/levanzo_mvm/place/place.def
-check top_layout run_signoff build/ci/so_top_layout signoff/levanzo_mvm.toml --only routing,slack
-check top_equiv make equiv-top
+flow_lane() {
+  check partition_flow make part-final THREADS=8
+  if [ "$(cat build/ci/partition_flow.result)" = pass ]; then
+    partition_lane &
+    check top_flow make top-final THREADS=8
+    check top_check make top-check
+    check top_early run_signoff build/ci/so_top_early signoff/levanzo_mvm.toml -j 4 \
+      --early build/levanzo_mvm/place/place.def
+    check top_layout run_signoff build/ci/so_top_layout signoff/levanzo_mvm.toml -j 6 \
+      --only routing,slack
+    check top_equiv make equiv-top THREADS=6
+    wait
+  fi
+}
+
+function_lane &
+top_function_lane &
+flow_lane &
+wait
+
+checks="model_tests partition_function top_function four_state partition_flow partition_check partition_early
+        partition_layout partition_shares partition_equiv top_flow top_check top_early top_layout top_equiv"
+passed=0
+failed=0
+failures=()
+for name in $checks; do
+  if [ "$(cat "build/ci/$name.result" 2>/dev/null)" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 
 echo
 if [ "$failed" -ne 0 ]; then
