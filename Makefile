@@ -57,7 +57,7 @@ stage_inputs  = $(if $(filter synth,$(2)),$($(1)_rtl) $(call level_sdcs,$(1)) to
                   $(call layout_inputs,$(1)) $(call stage_files,$(1),$(2))) $($(1)_block_views) $($(1)_$(2)_reads)
 
 # settings that change results, hashed with the files
-SETTINGS = $(TOOL_VERSIONS) | $(SYNTH_EFFORT) | $(VT_FLAVORS) | $(DONT_USE) | $(SLOW_LIBS)
+SETTINGS = $(TOOL_VERSIONS) | $(THREADS) | $(SYNTH_EFFORT) | $(VT_FLAVORS) | $(DONT_USE) | $(SLOW_LIBS)
 
 # a level's libraries, LEFs and cell lists where they differ from the kit's ($(1)_env)
 stage_env = DESIGN=$($(1)_design) STAGE_DIR=$(call stage_dir,$(1),$(2)) THREADS=$(THREADS) \
@@ -110,8 +110,9 @@ endef
 define stage_rules
 $(call stage_dir,$(1),$(2))/inputs.sha256: $(call stage_source,$(1),$(2)) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(call stage_inputs,$(1),$(2)) $(call stage_source,$(1),$(2)); echo '$(SETTINGS)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	{ sha256sum $(call stage_inputs,$(1),$(2)) $(call stage_source,$(1),$(2)); echo '$(SETTINGS)'; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(call stage_product,$(1),$(2)): $(call stage_dir,$(1),$(2))/inputs.sha256
 	$(call run_stage,$(1),$(2))
@@ -191,6 +192,18 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level)))$(eval $(call ch
 include flow/flat.mk
 include flow/checks.mk
 
+# Power, cell-share and drop tables of the hand-off, from the reports of
+# the checks above. Run the checks first, since the tables fail on a report
+# older than the views that it read.
+handoff_reports := $(checks_dir)/power/ratios.rpt \
+                   $(foreach load,$(POWER_LOADS),$(addprefix $(checks_dir)/power/$(load)/,inputs.txt srams.tsv instances.rpt)) \
+                   $(checks_dir)/shares/part.rpt $(checks_dir)/shares/top.rpt \
+                   $(checks_dir)/ir_part/ir.rpt $(checks_dir)/ir_top/ir.rpt
+
+.PHONY: handoff-tables
+handoff-tables: $(handoff_reports)
+	python3 scripts/handoff_tables.py --checks-dir $(checks_dir) --out doc/power_tables.rst
+
 .PHONY: FORCE clean-part clean-top
 FORCE:
 
@@ -203,7 +216,7 @@ clean-part clean-top: clean-%:
 # step_make, so that make -n only lists them.
 step_make = $(MAKE)
 signoff_steps := part-final top-final handoff part-check top-check sim4 flat-timing equiv-part equiv-top \
-                 check-shares scan-shift gls-bist gls-activity check-power check-ir
+                 check-shares scan-shift scan-capture gls-bist gls-activity check-power check-ir
 
 .PHONY: signoff
 signoff:
