@@ -1,12 +1,12 @@
 # Chains are stitched by location once the cells have places. A level owns
-# the chains scan_first_chain to scan_last_chain (0 to scan_chains - 1 if
-# it names no range), and chain N runs from bit N of the scan input bus to
-# bit N of the scan output bus. The
-# chains listed in scan_chain_clocks take the flops of that clock, and the
-# rest share the core_clk flops in slices of equal length. Slices are cut
-# along the edge that holds the scan ports, and a chain runs away from the
-# edge in one half of its slice and back in the other, so that both of its
-# ends lie near the ports. Chains that pass through a block stay as they are.
+# chains scan_first_chain to scan_last_chain (0 to scan_chains - 1 if it
+# names no range), and chain N runs from bit N of the scan input bus to bit
+# N of the scan output bus. The chains listed in scan_chain_clocks take the
+# flops of that clock, and the rest share the core_clk flops in slices of
+# equal length. Slices are cut along the edge that holds the scan ports,
+# and a chain runs away from the edge in one half of its slice and back in
+# the other, so that both of its ends lie near the ports. Chains that pass
+# through a block stay as they are.
 set block [ord::get_db_block]
 
 proc port_net {name} {
@@ -62,9 +62,8 @@ foreach clock [all_clocks] {
   }
 }
 
-# Ports on the south or north edge give slices side by side in x, each
-# chain running north and back. Ports on the west or east edge give slices
-# one above the other in y, each chain running east and back.
+# slices side by side in x for ports on the south or north edge, one above
+# the other in y for ports on the west or east edge
 set die [$block getDieArea]
 lassign [[lindex [[$block findBTerm "$scan_in_bus\[$scan_first_chain\]"] getBPins] 0] getBBox] port
 if {[$port xMin] <= [$die xMin] || [$port xMax] >= [$die xMax]} {
