@@ -125,6 +125,12 @@ pin reports (``clock_pins.rpt``) and the scan chain reports. Both finishes repor
 "setup wns 9.8 ps, tns 0.0 ps" and "hold worst 12.4 ps" at the top, and "setup wns 10.8 ps"
 and "hold worst 13.0 ps" at the partition. The summaries differ only by the added lines.
 
+The same was checked against the later grid of the partition. Commit 7507dc6 merges this
+work with commit f596355, and both were built at 4 threads in build folders of their own,
+the merge on the synthesis stages of f596355's build. All 19 files of the table came out the
+same between the two, for example the partition's final DEF (8fa1512cc686982f) and the top's
+final GDS (e417148d38a1b861).
+
 Run on the same DEFs, ``flow/picture.tcl`` drew the four placed and routed pictures byte for
 byte as ``flow/picture.tcl`` and ``flow/top_picture.tcl`` of commit 0bda5eb. The committed
 ``runs/levanzo_mvm_placed.png`` differs from both, because it was drawn from an earlier
