@@ -268,9 +268,8 @@ A frame passes through these steps in normal operation.
 3. The first product (D a) starts when all 128 applied beats and the first 256 D beats have
    been accepted. It takes at least P cycles.
 4. Slopes are accepted in index order, eight a beat, each beat only once the first product has
-   finished the rows of D that it needs. Acceptance is paced by the block. A partition takes
-   at most one beat in four cycles, so the slopes of one partition arrive at most one beat in
-   four cycles.
+   finished the rows of D that it needs. Acceptance is paced by the block, as given under
+   Slope pacing below.
 5. The stream continues into R. Before the second product starts, the block accepts the first
    256 R beats and then holds stream_ready at 0.
 6. The second product (R s_pol) starts in the cycle after the last slope beat of the frame is
@@ -298,6 +297,22 @@ Flow control follows from the frame sequence alone:
 
 A frame with missing beats on any port waits for them. The beats that follow are taken as the
 missing ones, so the neighbors recover from a missing or extra beat only with a core reset.
+
+Slope pacing
+~~~~~~~~~~~~
+
+Slope beat b of a frame goes to partition floor(b / 64). After the block accepts a slope beat in
+cycle t, slope_ready is 0 in cycles t + 1 to t + 6 when the next beat goes to the next partition,
+and in cycles t + 1 to t + 12 when it goes to the same partition. The first six cycles carry the
+beat to its partition and bring back that partition's ready. In the other six the partition
+reads the two slope words of the beat, adds the slopes and writes both words back.
+
+Beat 63 waits for the last row group of the first product, so every beat from 64 on finds its
+rows of D complete, and slope_ready is 1 in cycle t + 7 or t + 13 unless a BIST hold or a core
+reset has come. The beats of partition 0 can be held back longer, because the first product is
+still writing dA while they wait. slope_ready does not depend on slope_valid, so a source that
+keeps slope_valid at 1 transfers a beat every 13 cycles within a partition and 7 cycles after the
+last beat of the partition before.
 
 Two-sensor mode
 ---------------

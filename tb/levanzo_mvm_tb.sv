@@ -33,6 +33,11 @@ module levanzo_mvm_tb;
   // clock gates, which switch a delta later, still take the old value
   localparam real DRIVE_SKEW = 0.1;
 
+  // slope pacing: beats a partition, and the cycles that slope_ready stays 0 after a beat
+  localparam int PARTITION_SLOPE_BEATS = 64;
+  localparam int SLOPE_CLOSED_SAME = 12;
+  localparam int SLOPE_CLOSED_NEXT = 6;
+
   // STATUS bits
   localparam int ST_HOLD = 1;
   localparam int ST_RUNNING = 2;
@@ -358,6 +363,9 @@ module levanzo_mvm_tb;
   int applied_closed = -1;
   int stream_closed = -1;
   int slope_closed = -1;
+  longint slope_paced_from = -1;
+  bit slope_paced_same = 0;
+  bit slope_paced_exact = 0;
   bit cmd_hold_check = 0;
   logic [63:0] cmd_last_data = '0;
   int started_queue[$];
@@ -429,6 +437,8 @@ module levanzo_mvm_tb;
     bit took_stream;
     bit took_applied;
     bit took_slope;
+    int pacing_gap;
+    int pacing_closed;
     int ordinal;
     int restart;
     logic [63:0] expected;
@@ -457,6 +467,7 @@ module levanzo_mvm_tb;
         applied_closed = -1;
         stream_closed = -1;
         slope_closed = -1;
+        slope_paced_from = -1;
         hold_from = -1;
         bist_requested = 0;
         cmd_hold_check = 0;
@@ -503,6 +514,18 @@ module levanzo_mvm_tb;
       if ($isunknown({stream_ready, slope_ready, applied_ready, cmd_valid}))
         report($sformatf("unknown handshake output: %s", core_outputs()));
 
+      // slope pacing from the last slope beat accepted
+      if (slope_paced_from >= 0 && !bist_requested) begin
+        pacing_gap = int'(cycle - slope_paced_from);
+        pacing_closed = slope_paced_same ? SLOPE_CLOSED_SAME : SLOPE_CLOSED_NEXT;
+        if (pacing_gap <= pacing_closed && slope_ready !== 1'b0)
+          report($sformatf("slope_ready=%b %0d cycles after slope beat %0d, closed for %0d cycles", slope_ready,
+                           pacing_gap, beat_slope - 1, pacing_closed));
+        if (pacing_gap == pacing_closed + 1 && slope_paced_exact && slope_ready !== 1'b1)
+          report($sformatf("slope_ready=%b %0d cycles after slope beat %0d, expected 1", slope_ready, pacing_gap,
+                           beat_slope - 1));
+      end
+
       // stream beat
       if (stream_valid && stream_ready === 1'b1) begin
         took_stream = 1;
@@ -543,7 +566,11 @@ module levanzo_mvm_tb;
         slope_count[ordinal]++;
         note_started(ordinal);
         beat_slope++;
+        slope_paced_from = cycle;
+        slope_paced_same = beat_slope % PARTITION_SLOPE_BEATS != 0;
+        slope_paced_exact = beat_slope >= PARTITION_SLOPE_BEATS;
         if (beat_slope == slope_total(plan[ordinal])) begin
+          slope_paced_from = -1;
           slope_done_cycle[ordinal] = cycle;
           slope_done_ns[ordinal] = $realtime;
           slope_closed = ordinal;
