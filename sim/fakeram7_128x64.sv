@@ -7,6 +7,7 @@ module fakeram7_128x64 (
   input  logic        ce_in
 );
 
+  localparam int WORDS = 128;
   localparam int FAULT_WORD = 77;
   localparam int FAULT_BIT = 45;
 
@@ -42,6 +43,51 @@ module fakeram7_128x64 (
     if ($value$plusargs("sram_fault=%s", terms)) faulty = name_matches($sformatf("%m"), terms);
     if ($value$plusargs("sram_stuck=%d", value)) stuck = value != 0;
     if (faulty) $display("sram fault: %m bit %0d of word %0d stuck at %0d", FAULT_BIT, FAULT_WORD, stuck);
+  end
+
+  // A whole March C- run is recognized from its operations in order, starting with zeros
+  // written to word 0. BIST holds the core until a core reset, so no access may follow a
+  // whole run within MARCH_QUIET cycles.
+  localparam int MARCH_OPERATIONS = 10 * WORDS;
+  localparam int MARCH_QUIET = 16;
+
+  int march_step = -1;
+  bit march_final_down = 0;
+  int march_quiet = 0;
+
+  function automatic bit march_next(int step, logic write, logic [63:0] data, int address);
+    int element;
+    int index;
+    bit ones;
+    if (step < WORDS) return write === 1'b1 && data === '0 && address == step;
+    if (step < 9 * WORDS) begin
+      element = (step - WORDS) / (2 * WORDS);
+      index = (step - WORDS) % (2 * WORDS) / 2;
+      if (element >= 2) index = WORDS - 1 - index;
+      if (step % 2 == 0) return write === 1'b0 && address == index;
+      ones = element % 2 == 0;
+      return write === 1'b1 && data === {64{ones}} && address == index;
+    end
+    index = step - 9 * WORDS;
+    if (step == 9 * WORDS && address == WORDS - 1) march_final_down = 1;
+    else if (step == 9 * WORDS) march_final_down = 0;
+    return write === 1'b0 && address == (march_final_down ? WORDS - 1 - index : index);
+  endfunction
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      if (march_quiet > 0) $error("%m: access %0d cycles after a whole March C- run", MARCH_QUIET + 1 - march_quiet);
+      if (march_step >= 0 && march_next(march_step, we_in, wd_in, int'(addr_in))) begin
+        march_step++;
+      end else begin
+        march_step = we_in === 1'b1 && wd_in === '0 && addr_in === '0 ? 1 : -1;
+      end
+    end
+    if (march_quiet > 0) march_quiet--;
+    if (march_step == MARCH_OPERATIONS) begin
+      march_step = -1;
+      march_quiet = MARCH_QUIET;
+    end
   end
 
   // read data is only defined after a read cycle
