@@ -62,6 +62,13 @@ set west_groups {
 # these.
 set m7_strap {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.43}
 set mesh_strap {-width 2.0 -spacing 1.125 -pitch 6.25 -offset 4.65}
+
+# Over each partition, M7 is laid in the partition's own frame, VDD and VSS
+# alternating every 2.7 um with a pair astride the partition's middle, so
+# that every copy meets the same grid whatever its column's phase (the
+# columns stand 139.968 and 138.24 um apart, no multiple of the top's M7
+# pitch). The offset counts from 2.428 um inside the partition's edge.
+set partition_m7_strap {-width 0.544 -spacing 2.156 -pitch 5.4 -offset 3.132}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 

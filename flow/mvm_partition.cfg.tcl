@@ -34,6 +34,12 @@ set tap_distance 25
 # every 2.7 um keep it near 0.35%, under the limit of 0.4%
 set strap_m5 {-width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3}
 
+# The M6 supply pins are 0.608 um wide, the widest odd multiple of M6's
+# 32 nm under its 0.64 um limit. The top feeds each copy through them from
+# M7 straps 1.35 um either side of the partition's middle, and at the kit's
+# 0.288 um the pins' stretch to those straps held a third of the top's drop.
+set strap_m6 {-width 0.608 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
 # Ports by edge, stretch (as shares of the edge), bus and bits, where
 # spread gives each bit an equal stretch of its own. The matrix slices
 # enter beside the small SRAMs, under the outer stacks, and the rest

@@ -24,10 +24,13 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# partitions: their M6 supply pins meet the M7 straps that cross them
+# partitions: M7 straps of their own over each copy, joined to its M6
+# supply pins and to the M8 mesh
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $partition_cell] \
   -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+add_pdn_stripe -grid partitions -layer M7 {*}$partition_m7_strap
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 
