@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice against the requirements before design work, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix now in the design or
 the reason for none, and the testbench run, assertion or flow run that covers it. Runs are
-named as the testbench names them (``+test=NAME``).
+named as the testbench names them (``+test=NAME``). Rows CL-1 and CL-2 are findings of the
+sign-off runs after RTL freeze that changed the layout.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +135,24 @@ named as the testbench names them (``+test=NAME``).
      - resets (axi_rst_n alone around a boundary); the four-state simulation cannot show a
        partial clear, so the fix rests on the synchronous structure, which the crossing check
        reads in the netlist
+   * - CL-1
+     - The partition's M5 straps met the SRAMs' M4 supply pins through vias whose M4 pad filled
+       the pin's 96 nm height. The SRAMs have no layout, so in the top's GDS 6,062 pads a
+       partition stood alone with 96 nm edges (M4.W.3), and 28 where a strap covered a pin's
+       end sat 24 nm from the SRAM's signal pins (M4.S.2). The partition's sampled DRC windows
+       never met them.
+     - serious
+     - Each such via is the wide-power rule's single 216 x 24 nm cut, and those at pin ends
+       are dropped. The top's band stacks were read too (104 x 24 nm pads).
+     - drc of the top's whole run; partition drc on six draws (runs/2026-12-23_grid_closure.rst)
+   * - CL-2
+     - Sign-off draws each partition's power on the line through its centre. The columns'
+       pitch is no multiple of the top's 10.8 um M7 pitch, so each copy's nearest M7 strap of
+       each rail lay 0.4 to 5 um from that line, on 0.288 um M6 pins: 3.58% on VDD and 3.45%
+       on VSS at full load against 2.0%, worst at partitions 1 and 7.
+     - serious
+     - M7 over each partition in the partition's own frame, VDD and VSS alternating every
+       2.7 um with a pair astride the middle, and 0.608 um M6 pins in the partition. A bump
+       offset nearer the centres was tried and changed little, and twice the M7 over the
+       whole die cost the band's wires 40 ps, so neither was kept.
+     - ir of the top's whole run (1.75% and 1.87% in --only ir); make check-ir

@@ -431,12 +431,19 @@ current, so the limit is 2.4% at full load, shared as 0.4% inside a partition an
 top, because the two drops add. Each SRAM draws 2.0 mW (256x64) or 1.2 mW (128x64) when
 accessed every cycle and 0.05 mW when disabled.
 
-A partition carries M1 rails and M5 and M6 straps, and its M6 straps are its supply pins. The
-top adds M7 straps joined to the partitions' M6 pins, and an M8 and M9 mesh of 2 um straps on a
-6.25 um pitch under 72 bumps on a 50 um grid, VDD and VSS alternating in both directions. The
-partitions draw over 2 W/mm2 of the top's area at full load, and with 1.6 um straps on a 12.5
-um pitch the drop at their pins was twice the top's share. The M6 to M7 vias use a 0.078 um
-cut pitch and the M8 to M9 vias 0.114 um.
+A partition carries M1 rails and M5 and M6 straps, and its M6 straps are its supply pins, 0.608
+um wide on a 5.4 um pitch. Its SRAM pins meet the M5 straps through single-cut vias of 216 x 24
+nm, since a taller pad would stand alone in the GDS, where the SRAMs have no layout. The top
+adds an M8 and M9 mesh of 2 um straps on a 6.25 um pitch under 72 bumps on a 50 um grid, VDD and
+VSS alternating in both directions, and M7 straps between the mesh and the partitions' pins.
+Over each partition the M7 straps are laid in the partition's own frame, VDD and VSS
+alternating every 2.7 um with one pair 1.35 um either side of its middle, so that all eight
+copies meet the same grid, since the column pitch is no multiple of the M7 pitch. Sign-off
+draws a partition's power on the line through its centre, and with the kit's 0.288 um pins and
+the top's M7 on a 10.8 um pitch the worst copy dropped 3.6% at full load, against 1.9% with
+this grid. The partitions draw over 2 W/mm2 of the top's area at full load, and with 1.6 um
+mesh straps on a 12.5 um pitch the drop at their pins was twice the top's share. The M6 to M7
+vias use a 0.078 um cut pitch and the M8 to M9 vias 0.114 um.
 
 Latency
 -------
