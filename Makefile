@@ -212,13 +212,15 @@ FORCE:
 clean-part clean-top: clean-%:
 	rm -rf $(BUILD)/$($*_design)
 
-# Both levels from a clean checkout to GDS, the whole sign-off of each, the
-# partition first, and the project's own checks. Every step runs, and the
+# Both levels from a clean checkout to GDS, the project's own checks and the
+# hand-off tables, then the whole sign-off of each level, the partition
+# first, with its figures recorded in runs/signoff.csv. Every step runs, and the
 # list of those that failed ends the output. The steps are called through
 # step_make, so that make -n only lists them.
 step_make = $(MAKE)
 signoff_steps := part-final top-final handoff part-check top-check sim4 flat-timing equiv-part equiv-top \
-                 check-shares scan-shift scan-capture gls-bist gls-activity check-power check-ir
+                 check-shares scan-shift scan-capture gls-bist gls-activity check-power check-ir handoff-tables
+SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff
 signoff:
@@ -227,7 +229,7 @@ signoff:
 	  $(step_make) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	for level in $(part_design) $(top_design); do \
-	  signoff run signoff/$$level.toml -j 4 || failed="$$failed signoff-$$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff-$$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -17,3 +17,10 @@ date,design,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizati
 2026-12-23,levanzo_mvm,port buffers and timed scan ends,route,-23.5,-2354.9,-0.6,0,0,8864,32.2,global route -13.1 / +14.4 ps after repair; 1612 tracks over the adjusted capacity and none short of tracks
 2026-12-23,levanzo_mvm,ECO with 12 ps in hand,eco,9.8,0.0,12.4,0,0,8990,32.6,14328 nets routed again; 2119 hold buffers
 2026-12-23,levanzo_mvm,fill GDS and views,final,9.8,0.0,12.4,0,0,8990,32.6,commit 6f9c918; signoff slack and electrical passed: setup +5.0 ps (SS) hold +10.7 ps
+2026-12-23,mvm_partition,single-cut SRAM pin vias,final,12.1,0.0,11.9,0,0,4448,70.1,commit 774e2f5; 6062 vias made single-cut and 28 dropped; drc passed on the default draw and seeds 1 to 5
+2026-12-23,levanzo_mvm,grid a: M9 mesh 3.5 um west and bumps from VSS,final,-1.8,-6.2,8.5,0,0,9179,33.3,scratch worktree with a 150 ps route limit; --only ir 3.64% VDD / 3.39% VSS
+2026-12-23,levanzo_mvm,grid b: top M7 on 5.4 um over the whole die,route,-40.1,-1215.7,6.5,0,0,8931,32.4,scratch; the ECO's router left 23 shorts and extraction stopped (RCX-0577)
+2026-12-23,levanzo_mvm,grid b over the partitions: M7 in each copy's frame,final,-13.4,-50.8,14.0,0,0,9205,33.4,scratch; --only ir 2.37% VDD / 2.51% VSS
+2026-12-23,mvm_partition,M6 pins 0.608 um,final,9.8,0.0,13.6,0,0,4448,70.1,commit 24fafcc
+2026-12-23,levanzo_mvm,grid c: b and the partition's 0.608 um M6 pins,final,-4.4,-9.9,11.7,0,0,8969,32.6,scratch; --only ir 1.75% VDD / 1.87% VSS; the same layout in the checkout of commit 24fafcc
+2026-12-23,levanzo_mvm,ECO trims hold buffers that setup can't afford,final,6.2,0.0,12.2,0,0,8932,32.6,commit 2d90db7; 267 hold buffers taken out; eco2 had nothing to do

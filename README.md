@@ -57,7 +57,7 @@ Liberty, so they are estimates.
 
 | Folder | Contents |
 |---|---|
-| doc/ | the plan (specification with floorplan and clocking), the interface specification, the design review |
+| doc/ | the plan (specification with floorplan and clocking), the interface specification, the design review, the integration notes (doc/integration.rst) with the generated pin order and power tables |
 | rtl/ | SystemVerilog RTL, one module per file |
 | sim/ | simulation models of the two SRAM macros (with a stuck-bit hook and a march monitor), the clock-gate cell and the kit's sequential cells |
 | model/ | Python reference model and the generator of the testbench vectors |
@@ -82,6 +82,7 @@ Yosys, Verilator and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
     make part-final                   # the partition from synthesis to GDS, LEF and Liberty views
     make top-final                    # the top from synthesis through routing, ECO and GDS
     make handoff                      # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make handoff-tables               # power, share and drop tables of the hand-off (doc/power_tables.rst)
     make top-readme-picture           # the floorplan picture above, from the top's final GDS
     make part-check top-check         # floorplan and scan targets on the placed layouts
     make flat-timing                  # both levels flat, every mode at SS and FF, and core skew
@@ -107,21 +108,25 @@ both levels' final DEF and GDS to the same bytes as the layouts signed off here.
 
 ## Known weaknesses
 
-- The partition's supply grid leaves isolated 216 x 96 nm M4 pads in its M2-to-M5 via stacks,
-  which break M4.W.3. The partition's sign-off samples 36 of its 154 DRC windows and passed
-  twice without them, so its DRC pass is weaker than its figure.
-- Sign-off's static drop of the top draws each partition's power at the block's centre, so it
-  reads 3.58% at full load where the project's table, which spreads it along the partition's
-  pins, reads 1.86% at 1.25 times full load. The top is not signed off on drop.
-- Surviving mutants, each listed with its reason and without a better test yet. At the top
-  (whole run of commit 2d30353, 26 of 30 and 18 of 20 caught): the TAP's decode of UPDATE_DR with
-  one constant bit inverted, a partition's vec_slope_ready one cycle late (the top's slope
-  hold-off covers it, and the pacing of slopes is not specified), a partition's pol_shift
-  loaded on every cycle rather than on a step, the stream_ready reset term (visible only with
-  a reset shorter than a cycle), and two in a partition's BIST engine (the second march
-  operation and the last position of an element) in partitions that no fault run touches. In
-  the partition (27 of 30 and 18 of 20): the drain's last-row bit, the bank-1 address
-  priority, and three reset terms of the drain and the drain enable that later logic clears.
+- Nine mutants survive, each with the reason why no input within the specification tells it
+  from the design (runs/2026-12-23_mutants.rst). At the top: the TAP's UPDATE_DR decode with a
+  constant bit inverted, which is equivalent in the netlist; pol_shift loaded on every cycle,
+  since the control changes only at a frame start or a reset; the stream_ready reset term,
+  visible only with a reset shorter than its 16-cycle minimum; the BIST engine's last position
+  of an element, hidden because the top waits for all eight partitions. In the partition: the
+  drain's last-row bit (both last rows are odd), the bank-1 address priority (bank 1 is never
+  written and read in one cycle), and three reset terms of the drain and its enable that the
+  next frame start clears.
+- The BIST fail-bit map to macros is tested for partitions 2 and 3 only, and the models' check
+  after a whole March C- run does not judge accesses within a run cut short by a core reset.
+- Sign-off's static drop draws each partition's power on the line through its centre. The
+  top's grid is laid so that every copy meets the same straps there, which is what brought the
+  drop under its limit. A run of the top's drop alone, while the partition's own run is stale,
+  gives the partitions no power at all and passes; only a run after the partition's whole run
+  counts.
+- The partition's DRC samples 36 of its 154 windows a draw, and the top's 308 of 1,539, so a
+  passing draw covers about a quarter of each die (the draws that ran are in
+  runs/2026-12-23_grid_closure.rst).
 - The partial clear of CTRL by an asynchronous axi_rst_n cannot be shown in simulation. The fix
   rests on the synchronous reset structure, which the crossing check reads in the netlist.
 - trst_n is listed as a crossing of its own kind, which the sign-off command does not verify.
@@ -132,6 +137,8 @@ both levels' final DEF and GDS to the same bytes as the layouts signed off here.
 - The scan capture run is zero-delay with every clock in phase, so it checks the capture logic
   and the clock gates but not capture timing, and its patterns are pseudo-random with no fault
   coverage. The activity runs start from a random two-state state.
+- The hand-off SDCs source the sign-off command's sdc.tcl for their port budgets' reference
+  pins, and the Liberty views model the func mode only.
 - The floorplan, grid, pin and ECO scripts are still kept per level, and so are the tree
   stage's checks of the hard blocks' clock pins.
 - The SRAM clock pins stay on the leaves that the tree builder gives them. The tree stage
