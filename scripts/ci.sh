@@ -29,7 +29,8 @@ run_signoff() {
 
 # Three lanes on 15 cores: the function checks on seven, the flow on eight
 # (the top's layout at 8 threads, so that it repeats the committed runs),
-# and the partition's checks on what the flow leaves while the top builds.
+# and the partition's layout checks on what the flow leaves while the top
+# builds.
 function_lane() {
   check model_tests python3 -m pytest -q tests
   check partition_function run_signoff build/ci/so_partition signoff/mvm_partition.toml -j 3 \
@@ -37,9 +38,15 @@ function_lane() {
   check four_state make sim4
 }
 
+# The partition's equivalence, the longest check after the flow, takes the
+# function lane's cores once the top's mutants are done.
 top_function_lane() {
   check top_function run_signoff build/ci/so_top signoff/levanzo_mvm.toml -j 4 \
     --only lock,design,bench,coverage,mutants
+  while [ ! -f build/ci/partition_flow.result ]; do sleep 5; done
+  if [ "$(cat build/ci/partition_flow.result)" = pass ]; then
+    check partition_equiv make equiv-part THREADS=6
+  fi
 }
 
 partition_lane() {
@@ -49,7 +56,6 @@ partition_lane() {
   check partition_layout run_signoff build/ci/so_partition_layout signoff/mvm_partition.toml -j 2 \
     --only routing,slack
   check partition_shares make -s check-shares-part
-  check partition_equiv make equiv-part THREADS=3
 }
 
 # both levels to GDS, the partition first since the top reads its views
