@@ -100,11 +100,14 @@ Yosys, Verilator and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
 with the mutants at the top, the four-state reset check, the flow at full size to GDS at both
 levels, the floorplan and scan checks, `signoff run --early` on each placed layout,
 `signoff run --only routing,slack` on each routed layout, the partition's cell shares, and the
-equivalence of both levels' final netlists. It ends on a line `ci: N passed, M failed`. In a
-fresh clone of commit b49b8e5, `.ci/run` gave `ci: 15 passed, 0 failed` in 35 minutes, beside a
-sign-off run that took four of the 15 cores, against an aim of 30 minutes. build/ may be a link
-to a cache folder; every result is rebuilt from the committed files, and that clone rebuilt
-both levels' final DEF and GDS to the same bytes as the layouts signed off here.
+equivalence of both levels' final netlists. The function checks, the flow and the partition's
+layout checks run in three lanes side by side with pinned cores (scripts/ci.sh), and each check
+reports and counts on its own. It ends on a line `ci: N passed, M failed`. In a fresh clone of
+commit 2d90db7, `.ci/run` gave `ci: 15 passed, 0 failed` in 26 minutes 41 seconds, beside
+DRC draws of the partition on three cores; the partition's equivalence at three threads ended
+it, and it now runs on six after the top's mutants. build/ may be a link to a cache folder;
+every result is rebuilt from the committed files, and that clone rebuilt both levels' final
+GDS to the same bytes as this checkout's build.
 
 ## Known weaknesses
 
@@ -124,6 +127,9 @@ both levels' final DEF and GDS to the same bytes as the layouts signed off here.
   drop under its limit. A run of the top's drop alone, while the partition's own run is stale,
   gives the partitions no power at all and passes; only a run after the partition's whole run
   counts.
+- The partition's 0.608 um M6 pins keep pdngen's 288 nm V5 cuts, so V5.M6.AUX.2 (a V5 as wide
+  as its M6) marks about 15,000 places a draw against 4,850 with the kit's pins. Stock blocks
+  break the rule too, and sign-off does not judge it.
 - The partition's DRC samples 36 of its 154 windows a draw, and the top's 308 of 1,539, so a
   passing draw covers about a quarter of each die (the draws that ran are in
   runs/2026-12-23_grid_closure.rst).
