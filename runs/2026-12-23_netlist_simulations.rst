@@ -223,3 +223,19 @@ extraction::
 A load with no window (``GLS_LOADS=axi``) wrote no SAIF and failed. The runs start from a
 random two-state state, and the SAIF counts one toggle on every net that is 1 when its window
 opens.
+
+Scan capture on the closure's layout
+------------------------------------
+
+In ``make signoff`` of commit fc0b422 the top's capture run failed with no mismatch::
+
+    SCAN gate u_axi_regs.u_register_gate.u_cell: 50 flops, 200 compared, 0 changed by the capture, 0 unloaded wrong, unchecked
+    SCAN CAPTURE FAIL: 0 of 160 chains, 0 mismatches, 0 unloaded unknown, 0 load errors, 0 with D unknown, 1 of 99 clock gates unchecked (top, two states, 10 s, ...)
+
+The AXI register gate opens only on an accepted write, and none of the four random captures
+made one on the new stitch, so a closed gate there could not have been seen. The bench now
+offers a write in every capture, to CTRL on every other one, and runs eight patterns. On the
+same netlists ``make scan-capture`` passed at both levels (top: 346,320 captures compared in two
+states, 21 of the gate's flops changed by the capture), and
+``make scan-capture-top 'GATE_HOLD=u_axi_regs.u_register_gate.u_cell'`` failed with 21
+mismatches, all behind that gate.

@@ -70,6 +70,14 @@ module scan_capture_tb;
     {s_axi_awaddr, s_axi_araddr, s_axi_wdata, s_axi_wstrb} = random ? draw() : '0;
     {s_axi_awvalid, s_axi_wvalid, s_axi_bready, s_axi_arvalid, s_axi_rready} = random ? draw() : '0;
     {tms, tdi} = random ? draw() : 2'b10;
+
+    // A capture with a write offered, to CTRL on every other draw, since the register gate
+    // opens only on an accepted write and random handshakes rarely make one.
+    if (random) begin
+      {s_axi_awvalid, s_axi_wvalid} = 2'b11;
+      s_axi_wstrb = 4'hf;
+      if (draw() & 1) s_axi_awaddr = '0;
+    end
   endtask
 `else
   logic ctl_reset = 0, ctl_frame_start = 0, ctl_step = 0, ctl_product = 0;
@@ -301,7 +309,7 @@ module scan_capture_tb;
       $finish;
     end
     if (!$value$plusargs("pattern_seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("patterns=%d", patterns)) patterns = 4;
+    if (!$value$plusargs("patterns=%d", patterns)) patterns = 8;
     if (patterns < 1 || patterns > MAX_PATTERNS) begin
       $display("SCAN CAPTURE FAIL: %0d patterns asked, 1 to %0d run", patterns, MAX_PATTERNS);
       $finish;
