@@ -9,22 +9,23 @@ levanzo_mvm,bench_latency_cycles,18971
 levanzo_mvm,bench_power_end_ns,65253.6
 levanzo_mvm,bench_power_start_ns,51196.1
 levanzo_mvm,bench_row_groups,37
-levanzo_mvm,cell_area_um2,8919.18
+levanzo_mvm,cell_area_um2,8861.84
 levanzo_mvm,core_area_um2,88702.6
 levanzo_mvm,die_area_um2,151345
 levanzo_mvm,excepted_endpoints,1898
 levanzo_mvm,exceptions,20
-levanzo_mvm,hold_slack_ns,0.010715
+levanzo_mvm,hold_slack_ns,0.007137
 levanzo_mvm,latency_margin_cycles,37
 levanzo_mvm,max_delays_ns,32.2221
+levanzo_mvm,outline_aspect,2.09277
 levanzo_mvm,period_ns,0.7407
-levanzo_mvm,power_mw,515.307
+levanzo_mvm,power_mw,515.291
 levanzo_mvm,row_groups_cover,518
 levanzo_mvm,row_groups_excess,504
-levanzo_mvm,setup_slack_ns,0.005039
-levanzo_mvm,synth_cells,25290
+levanzo_mvm,setup_slack_ns,0.006544
+levanzo_mvm,synth_cells,24677
 levanzo_mvm,timed_endpoints,74952
-levanzo_mvm,wire_length_um,906998
+levanzo_mvm,wire_length_um,905746
 mvm_partition,bench_half_end_ns,60357
 mvm_partition,bench_half_latency_cycles,18971
 mvm_partition,bench_half_start_ns,46299.5
@@ -35,15 +36,15 @@ mvm_partition,bench_latency_cycles,18971
 mvm_partition,bench_power_end_ns,65253.6
 mvm_partition,bench_power_start_ns,51196.1
 mvm_partition,bench_row_groups,37
-mvm_partition,cell_area_um2,4400.97
+mvm_partition,cell_area_um2,4392.01
 mvm_partition,core_area_um2,13865.5
 mvm_partition,die_area_um2,14381.7
 mvm_partition,excepted_endpoints,0
 mvm_partition,exceptions,7
-mvm_partition,hold_slack_ns,0.012106
+mvm_partition,hold_slack_ns,0.013335
 mvm_partition,period_ns,0.7407
-mvm_partition,power_mw,58.8823
-mvm_partition,setup_slack_ns,0.013731
+mvm_partition,power_mw,58.867
+mvm_partition,setup_slack_ns,0.014547
 mvm_partition,synth_cells,26776
 mvm_partition,timed_endpoints,26796
-mvm_partition,wire_length_um,178519
+mvm_partition,wire_length_um,178130

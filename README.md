@@ -10,47 +10,47 @@ SRAMs (80 in all).
 
 ![floorplan of the top](runs/levanzo_mvm_floorplan.png)
 
-The picture shows the top's final GDS, drawn by `make top-readme-picture` in the run of
-runs/2026-12-23_flow_sharing.rst: the eight partitions with their SRAMs (orange) and cells,
+The picture shows the top's final GDS of commit fc0b422, drawn by `make top-readme-picture`: the eight partitions with their SRAMs (orange) and cells,
 the band and the row channel with the top's cells, and the M8 (red) and M9 (blue) mesh.
 
-**Status: not signed off.** Both levels are routed to GDS with every stage made by `make`.
-The partition's whole sign-off run gives SIGNOFF PASS (27 checks). The top's whole run passes
-27 checks, timing, LVS, routing, gate simulation and mutants among them, and fails on DRC:
-9,524 M4.W.3 and 14 M4.S.2 markers on M4 via pads of the partition's supply grid, which the
-partition's own sampled DRC windows did not show. Its static drop stays open as a `tool:` item,
-because the command draws each partition's current at the block's centre, and the project's
-own drop table stands in. Both items are in signoff/pending. RTL freeze is declared
-(runs/2026-12-23_rtl_freeze.rst). The figures below come from commit 2d30353 and the runs
-named; the records are in runs/2026-12-23_top_signoff.rst, runs/2026-12-23_top_route.rst and
-runs/2026-12-23_netlist_simulations.rst.
+**Status: signed off at both levels, release 1.0 pending its release runs.** In a fresh clone
+of commit fc0b422, `make signoff` built both levels to GDS and gave SIGNOFF PASS at
+`mvm_partition` (27 checks) and at `levanzo_mvm` (28 checks). Of the project's own checks in
+that run, only the top's scan capture failed, on a clock gate that no capture opened; the bench
+was mended at commit 6666e09 and the check then passed. The figures below come from that run
+(runs/2026-12-23_closure_signoff.rst) unless the row says otherwise. RTL freeze is declared
+(runs/2026-12-23_rtl_freeze.rst). The integration notes for the chip team are in
+doc/integration.rst.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Lanes L | 6 to 14 | 14 (37 row groups) | bench, workload |
 | Latency, last slope to last command | at most 512 G + 64 = 19,008 cycles | 18,971 cycles, stream never stalled | bench, workload |
-| Partition cells | about 37,000 | 26,776 synthesized | partition sign-off, size |
-| Partition utilization | 63% of the free area | 63.2% at the floorplan with taps, 70.3% routed with tree and hold buffers | partition floorplan and route stages |
-| Outline | about 2.2:1, long side south | 562.79 x 268.92 um, 2.09:1 | top floorplan, doc/plan.rst |
+| Placed cells | about 330,000 | 317,054 (31,335 a partition, 66,374 at the top) | sign-off placed_cells |
+| Partition utilization | 63% of the free area | 63.2% at the floorplan with taps, 70.1% routed | partition floorplan and route stages |
+| Outline | about 2.2:1, long side south | 562.79 x 268.92 um, 2.09:1, 151,345 um2 | sign-off goals |
 | Channels between partitions | at most 12 um | 6.8 um columns, 10.8 um row, 11.0 um west | `make top-check` |
-| Partition timing, all modes | slack at least 0 | setup +13.7 ps (SS), hold +12.1 ps (FF) | partition sign-off |
-| Top timing, all modes | slack at least 0 | setup +5.0 ps (SS), hold +10.7 ps (FF) | top sign-off, slack |
-| Core skew through the hierarchy | at most 120 ps | 61.0 ps SS, 32.2 ps FF | `make flat-timing` |
-| Flat timing, register to register | slack at least 0 | setup +10.8 ps (SS), hold +12.4 ps (FF) | `make flat-timing` |
-| Flops behind clock gates | at least 95% | 99.8% whole design (43,227 of 43,314) | `make check-shares` |
-| SLVT share | at most 25% of cells | 11.4% whole, 14.3% top, 10.6% partition | `make check-shares` |
-| Idle and half-load standard-cell power | at most 15% and 58% of full load | 3.1% and 53.7% (253.3 mW full) | `make check-power` |
-| Static drop at 1.25 x full load | 3% in all (0.5% partition, 2.5% top) | partition 0.39%, top 1.86% (own table); sign-off: partition 0.24%, top 3.58% at 1.0 x (open, tool) | `make check-ir`, sign-off ir |
-| Scan chains | at most 500 flops, one clock each | 16 of 255 a partition, 160 at the top, longest 355 | `make scan-shift` |
-| Scan capture | every clock gate transparent in capture | 43,290 flops, 0 mismatches, 99 of 99 gates exercised | `make scan-capture` |
+| Partition timing, all modes | slack at least 0 | setup +14.5 ps (SS), hold +13.3 ps (FF) | partition sign-off |
+| Top timing, all modes | slack at least 0 | setup +6.5 ps (SS), hold +7.1 ps (FF) | top sign-off |
+| Core skew through the hierarchy | at most 120 ps | 73.6 ps SS, 34.6 ps FF | `make flat-timing` |
+| Flat timing, register to register | slack at least 0 | setup +9.8 ps (SS), hold +12.2 ps (FF) | `make flat-timing` |
+| Flops behind clock gates | at least 95% | 99.8% whole design | `make check-shares` |
+| SLVT share | at most 25% of cells | under 25% at both levels (doc/power_tables.rst) | `make check-shares` |
+| Idle and half-load standard-cell power | at most 15% and 58% of full load | 3.1% and 53.4% (253.3 mW full) | `make check-power` |
+| Static drop, sign-off, full load | 2.0% at the top | partition 0.19%, top 1.75% VDD and 1.87% VSS | sign-off ir |
+| Static drop at 1.25 x full load | 3% in all (0.5% partition, 2.5% top) | partition 0.37%, top 1.74% (own table) | `make check-ir` |
+| DRC | no marker beyond a stock block's classes | 0 at both levels; top on 3 draws, partition on 6 | sign-off drc |
+| Scan chains | at most 500 flops, one clock each | 16 of 255 a partition, 160 at the top | `make scan-shift` |
+| Scan capture | every clock gate transparent in capture | 43,290 flops, 0 mismatches, 99 of 99 gates exercised | `make scan-capture`, commit 6666e09 |
 | Memory BIST through the TAP | every macro, final netlist | 80 of 80 pass | `make gls-bist` |
-| Equivalence of the last netlists | proved | partition 448 s, top 11 s (8 threads) | CI of commit b49b8e5 |
-| Mutants caught | 85% over all modules, 70% in control | top 26/30 and 18/20, partition 27/30 and 18/20 | top and partition sign-off |
+| Equivalence of the last netlists | proved | partition 410 s, top 9 s | `make signoff` |
+| Mutants caught | 85% over all modules, 70% in control | top 28/30 and 18/20, partition 27/30 and 18/20 | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF FAIL on drc, ir open (27 passed) | runs/2026-12-23_top_signoff.rst |
+| CI time | about 30 minutes | 26 min 41 s (commit 2d90db7) | `.ci/run` in a fresh clone |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | `make signoff`, commit fc0b422 |
 
-Open items stand in signoff/pending with their figures, and the run records in runs/ say what
-failed and what went unchecked. Power and drop figures rest on the typical-only fakeram
+signoff/pending is empty. The run records in runs/ say what failed and what went unchecked.
+Power and drop figures rest on the typical-only fakeram
 Liberty, so they are estimates.
 
 ## Repository
@@ -111,6 +111,9 @@ GDS to the same bytes as this checkout's build.
 
 ## Known weaknesses
 
+- The top's hold slack at FF is +7.1 ps, below the +10.7 ps of the run before the closure,
+  because the ECO now trims hold buffers to a 12 ps margin in the flow's view, which sign-off
+  reads about 5 ps lower.
 - Nine mutants survive, each with the reason why no input within the specification tells it
   from the design (runs/2026-12-23_mutants.rst). At the top: the TAP's UPDATE_DR decode with a
   constant bit inverted, which is equivalent in the netlist; pol_shift loaded on every cycle,
