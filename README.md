@@ -13,7 +13,8 @@ SRAMs (80 in all).
 The picture shows the top's final GDS of commit fc0b422, drawn by `make top-readme-picture`: the eight partitions with their SRAMs (orange) and cells,
 the band and the row channel with the top's cells, and the M8 (red) and M9 (blue) mesh.
 
-**Status: signed off at both levels, release 1.0 pending its release runs.** In a fresh clone
+**Status: signed off at both levels. Release 1.0 is commit 1094c96:** `signoff run --release`
+gave SIGNOFF PASS at both levels on it (runs/2026-12-23_release_1.0.rst). In a fresh clone
 of commit fc0b422, `make signoff` built both levels to GDS and gave SIGNOFF PASS at
 `mvm_partition` (27 checks) and at `levanzo_mvm` (28 checks). Of the project's own checks in
 that run, only the top's scan capture failed, on a clock gate that no capture opened; the bench
