@@ -23,7 +23,7 @@ top_rtl     := $(addprefix rtl/,mvm_pkg.sv top_pkg.sv levanzo_mvm.sv stream_in.s
 # it, and the top's stages read the partition's views (flow/top.mk).
 LEVELS      := part top
 part_stages := synth floorplan place cts route final
-top_stages  := synth floorplan place cts route eco eco2 eco3 final
+top_stages  := synth floorplan place cts route eco eco2 final
 
 $(foreach level,$(LEVELS),$(eval previous_stage :=)$(foreach stage,$($(level)_stages),\
   $(eval $(level)_$(stage)_before := $(previous_stage))$(eval previous_stage := $(stage))))
@@ -43,10 +43,9 @@ top_floorplan_files  := flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_pdn.t
 place_files          := flow/place.tcl flow/scan_stitch.tcl
 cts_files            := flow/cts.tcl flow/clock_tree.tcl
 top_cts_files        := flow/top_cts.tcl flow/clock_tree.tcl
-route_files          := flow/route.tcl flow/scan_hold.tcl
-top_eco_files        := flow/top_eco.tcl flow/top_common.tcl flow/scan_hold.tcl
+route_files          := flow/route.tcl
+top_eco_files        := flow/top_eco.tcl flow/top_common.tcl
 top_eco2_files       := $(top_eco_files)
-top_eco3_files       := $(top_eco_files)
 final_files          := flow/finish.tcl flow/views.tcl flow/merge_gds.py
 stage_files  = $(or $($(1)_$(2)_files),$($(2)_files))
 stage_script = $(firstword $(call stage_files,$(1),$(2)))
@@ -75,7 +74,6 @@ cts_command       = $(call layout_command,$(1),cts)
 route_command     = $(call layout_command,$(1),route)
 eco_command       = $(call layout_command,$(1),eco,ROUTE_SPEF=$(call stage_dir,$(1),route)/route.spef)
 eco2_command      = $(call layout_command,$(1),eco2,ROUTE_SPEF=$(call stage_dir,$(1),eco)/eco.spef)
-eco3_command      = $(call layout_command,$(1),eco3,ROUTE_SPEF=$(call stage_dir,$(1),eco2)/eco2.spef)
 final_command     = { $(call layout_command,$(1),final,ABSTRACT_DIR=$(call abstract_dir_of,$(1))) && \
                     $(call views_command,$(1)) && $(call gds_command,$(1)); }
 

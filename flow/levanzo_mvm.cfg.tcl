@@ -126,9 +126,3 @@ set hold_buffer_percent 60
 # left to the ECO on the routed database.
 set route_adjustment 0.2
 set route_slack_limit 40.0
-
-# Scan inputs keep 19 ps of hold in the flow's view, from the repair on the
-# global routes on, since sign-off's extraction read up to 7.6 ps less at
-# the hops between stream slices and the closure keeps 10.7 ps there.
-set scan_hold_margin 19.0
-set scan_hold_cell BUFx2_ASAP7_75t_R

@@ -24,12 +24,6 @@ puts [format "global route: setup wns %.1f ps (slow), hold wns %.1f ps (fast), b
 global_route -start_incremental
 repair_design
 repair_setup_and_hold
-if {[info exists scan_hold_margin]} {
-  source flow/scan_hold.tcl
-  pad_scan_hold $scan_hold_margin $scan_hold_cell
-  detailed_placement
-  check_placement -verbose
-}
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage global_route

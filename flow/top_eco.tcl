@@ -2,13 +2,9 @@ set corners {slow fast}
 set clock_tree_built 1
 source flow/top_common.tcl
 
-# Up to three rounds, eco, eco2 and eco3, each on the routed wires of the
-# one before, since routing the repaired nets again moves their slack by a
-# few ps: the detailed router also reroutes neighbouring nets, clock nets
-# among them, and a leaf net routed anew moved an input's hold by 9 ps.
+# Two rounds, eco and eco2, each on the routed wires of the one before,
+# since routing the repaired nets again moves their slack by a few ps.
 set stage [file tail $stage_dir]
-# the router's report of an earlier run in this folder would be counted again
-file delete -force $stage_dir/eco_drc.rpt
 
 # timing on the routed wires, from the previous stage's extraction
 set_propagated_clock [all_clocks]
@@ -37,7 +33,7 @@ proc cell_states {} {
 # the fast one. On each end under the margin, buffers of a chain that feeds
 # that end alone are taken out while its fast hold keeps the margin. The
 # nets on both sides of each are returned, to be routed again.
-proc trim_hold_buffers {margin hold_margin} {
+proc trim_hold_buffers {margin} {
   set touched {}
   set gone [dict create]
   foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
@@ -46,7 +42,7 @@ proc trim_hold_buffers {margin hold_margin} {
     set need [expr {$margin - [get_property $end slack]}]
     set fast [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0]
     if {$fast eq ""} continue
-    set spare [expr {[get_property $fast slack] - $hold_margin}]
+    set spare [expr {[get_property $fast slack] - $margin}]
 
     # each hold buffer's delay on the fast path
     set fast_delay [dict create]
@@ -110,47 +106,22 @@ proc trim_hold_buffers {margin hold_margin} {
   return [lsort -unique $touched]
 }
 
-# A round runs where setup is under 9 ps, hold under 12 ps, or a scan
-# input's hold under 17 ps, and repairs with 16 ps of setup and 13.5 ps of
-# hold in hand, 19 at scan inputs. Routing the repaired nets lost up to
-# 5.4 ps of setup, and sign-off's extraction read the port paths up to
-# 4.2 ps slower and their hold 1.8 ps shorter than the flow's.
-set eco_margin 16.0
-set eco_hold_margin 13.5
-set eco_trigger 9.0
-set eco_hold_trigger 12.0
-source flow/scan_hold.tcl
-set scan_short [llength [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max [expr {$scan_hold_margin - 2.0}] -to [get_pins -hierarchical */$scan_input_pin]]]
-puts "eco: $scan_short scan inputs under [expr {$scan_hold_margin - 2.0}] ps of hold"
+# A round runs where setup or hold is under 5 ps, and repairs with 12 ps
+# in hand. Sign-off's extraction read the port paths about 6 ps slower
+# than the flow's, and routing the repaired nets again lost 2 ps more.
+set eco_margin 12.0
+set eco_trigger 5.0
 set touched 0
-if {$setup < $eco_trigger || $hold < $eco_hold_trigger || $scan_short > 0} {
+if {$setup < $eco_trigger || $hold < $eco_trigger} {
   set before [cell_states]
   remove_fillers
   global_route -start_incremental
-  set trimmed [trim_hold_buffers $eco_margin $eco_hold_margin]
+  set trimmed [trim_hold_buffers $eco_margin]
   repair_timing -setup -setup_margin $eco_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_margin
   repair_timing -setup -setup_margin $eco_margin
-  lappend trimmed {*}[trim_hold_buffers $eco_margin $eco_hold_margin]
-  pad_scan_hold $scan_hold_margin $scan_hold_cell
-  puts [format "eco: before routing, setup wns %.1f ps (slow), hold wns %.1f ps (fast)" \
-    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
-  # cells that the repair left as they were stay put while the new and
-  # changed ones are legalised
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
+  lappend trimmed {*}[trim_hold_buffers $eco_margin]
   detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
-  puts "eco: [llength $held] cells held in place"
   check_placement -verbose
 
   # The router keeps a routed net's wires, so every net on a new, resized or
