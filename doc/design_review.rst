@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice against the requirements before design work, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix now in the design or
 the reason for none, and the testbench run, assertion or flow run that covers it. Runs are
-named as the testbench names them (``+test=NAME``). Rows CL-1 and CL-2 are findings of the
-sign-off runs after RTL freeze that changed the layout.
+named as the testbench names them (``+test=NAME``). Rows CL-1 to CL-3 are findings of the
+sign-off runs after RTL freeze, of which the first two changed the layout.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +156,12 @@ sign-off runs after RTL freeze that changed the layout.
        offset nearer the centres was tried and changed little, and twice the M7 over the
        whole die cost the band's wires 40 ps, so neither was kept.
      - ir of the top's whole run (1.75% and 1.87% in --only ir); make check-ir
+   * - CL-3
+     - Sign-off's extraction reads more delay than the flow's on long branches of the gated
+       clock trees, so hold at the scan hops between stream slices was up to 7.6 ps shorter
+       at sign-off than in the flow's view. The ECO's 12 ps margin left +7.1 ps at FF.
+     - minor
+     - None kept. Buffers in front of the scan inputs met hold at sign-off (+11.5 ps) but
+       lengthened the slope port gate's output route, and port skew failed (42.6 ps against
+       37.0 ps). The layout of the closure stands, with hold above zero.
+     - slack and clocks of the top's --only runs (runs/2026-12-23_hold_margin.rst)

@@ -24,3 +24,8 @@ date,design,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizati
 2026-12-23,mvm_partition,M6 pins 0.608 um,final,9.8,0.0,13.6,0,0,4448,70.1,commit 24fafcc
 2026-12-23,levanzo_mvm,grid c: b and the partition's 0.608 um M6 pins,final,-4.4,-9.9,11.7,0,0,8969,32.6,scratch; --only ir 1.75% VDD / 1.87% VSS; the same layout in the checkout of commit 24fafcc
 2026-12-23,levanzo_mvm,ECO trims hold buffers that setup can't afford,final,6.2,0.0,12.2,0,0,8932,32.6,commit 2d90db7; 267 hold buffers taken out; eco2 had nothing to do
+2026-12-23,levanzo_mvm,a: ECO hold margin 19 ps at every end,eco,-4.4,-4.4,12.1,0,,,,scratch; 7695 hold buffers; eco2 extraction stopped on 542 faults (RCX-0577)
+2026-12-23,levanzo_mvm,b: scan inputs padded to 19 ps in the ECO alone,final,-8.2,,13.8,0,0,,,scratch; 660 buffers; eco +6.0/+5.4 eco2 +3.2/+13.5 eco3 -8.2/+13.8
+2026-12-23,levanzo_mvm,c: scan inputs padded at the global-route repair,final,6.6,0.0,12.1,0,0,,,scratch; 1608 + 106 buffers; --only slack +2.4 ps SS / +10.3 ps FF; port skew 42.7 ps (limit 37.0)
+2026-12-23,levanzo_mvm,d: c with ECO margins 16 and 13.5 ps,final,14.1,0.0,14.6,0,0,9080,33.0,commit 6c1bd15 (reverted in 8aab9b9); --only slack +9.7 ps SS / +11.5 ps FF; port skew 42.6 ps (limit 37.0)
+2026-12-23,levanzo_mvm,e: d with the route stage's cells held while the scan buffers were legalised,final,-7.9,,11.9,0,0,,,scratch; 1531 + 87 buffers; eco3 read +12.9 ps before routing
