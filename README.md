@@ -15,11 +15,12 @@ the band and the row channel with the top's cells, and the M8 (red) and M9 (blue
 
 **Status: signed off at both levels. Release 1.0 is commit 1094c96:** `signoff run --release`
 gave SIGNOFF PASS at both levels on it (runs/2026-12-23_release_1.0.rst). In a fresh clone
-of commit fc0b422, `make signoff` built both levels to GDS and gave SIGNOFF PASS at
-`mvm_partition` (27 checks) and at `levanzo_mvm` (28 checks). Of the project's own checks in
-that run, only the top's scan capture failed, on a clock gate that no capture opened; the bench
-was mended at commit 6666e09 and the check then passed. The figures below come from that run
-(runs/2026-12-23_closure_signoff.rst) unless the row says otherwise. RTL freeze is declared
+of commit 8aab9b9, `make signoff` built both levels to GDS, ran every project check, and gave
+SIGNOFF PASS at `mvm_partition` (27 checks) and at `levanzo_mvm` (28 checks), ending
+`make signoff: every step passed` (runs/2026-12-23_final_signoff.rst). Its layouts are
+byte-identical to those of commit fc0b422 and release 1.0. The figures below come from that
+run unless the row says otherwise. One aim of the closure is missed: the top's hold at FF is
++7.1 ps against the +10.7 ps it meant to keep (Known weaknesses). RTL freeze is declared
 (runs/2026-12-23_rtl_freeze.rst). The integration notes for the chip team are in
 doc/integration.rst.
 
@@ -42,13 +43,13 @@ doc/integration.rst.
 | Static drop at 1.25 x full load | 3% in all (0.5% partition, 2.5% top) | partition 0.37%, top 1.74% (own table) | `make check-ir` |
 | DRC | no marker beyond a stock block's classes | 0 at both levels; top on 3 draws, partition on 6 | sign-off drc |
 | Scan chains | at most 500 flops, one clock each | 16 of 255 a partition, 160 at the top | `make scan-shift` |
-| Scan capture | every clock gate transparent in capture | 43,290 flops, 0 mismatches, 99 of 99 gates exercised | `make scan-capture`, commit 6666e09 |
+| Scan capture | every clock gate transparent in capture | 43,290 flops, 0 mismatches, 99 of 99 gates exercised | `make scan-capture` |
 | Memory BIST through the TAP | every macro, final netlist | 80 of 80 pass | `make gls-bist` |
-| Equivalence of the last netlists | proved | partition 410 s, top 9 s | `make signoff` |
+| Equivalence of the last netlists | proved | partition 459 s, top 12 s | `make signoff` |
 | Mutants caught | 85% over all modules, 70% in control | top 28/30 and 18/20, partition 27/30 and 18/20 | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | CI time | about 30 minutes | 26 min 41 s (commit 2d90db7) | `.ci/run` in a fresh clone |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | `make signoff`, commit fc0b422 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every project check passed | `make signoff`, commit 8aab9b9 |
 
 signoff/pending is empty. The run records in runs/ say what failed and what went unchecked.
 Power and drop figures rest on the typical-only fakeram
@@ -112,9 +113,12 @@ GDS to the same bytes as this checkout's build.
 
 ## Known weaknesses
 
-- The top's hold slack at FF is +7.1 ps, below the +10.7 ps of the run before the closure,
-  because the ECO now trims hold buffers to a 12 ps margin in the flow's view, which sign-off
-  reads about 5 ps lower.
+- The top's hold slack at FF is +7.1 ps, below the +10.7 ps of the run before the closure. It
+  is set by the scan hops between stream slices, where sign-off's extraction reads hold up to
+  7.6 ps below the flow's. Five changes were tried (runs/2026-12-23_hold_margin.rst). Buffers in
+  front of the scan inputs gave +11.5 ps of hold and +9.7 ps of setup at sign-off but failed
+  port skew (42.6 ps against 37.0 ps) on the slope port registers, and the other changes ended
+  short of setup in the flow, so none was kept.
 - Nine mutants survive, each with the reason why no input within the specification tells it
   from the design (runs/2026-12-23_mutants.rst). At the top: the TAP's UPDATE_DR decode with a
   constant bit inverted, which is equivalent in the netlist; pol_shift loaded on every cycle,
