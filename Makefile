@@ -3,6 +3,7 @@ include tools/tools.mk
 include tools/sim4.mk
 include tools/equiv.mk
 include tools/gls.mk
+include tools/bist_map.mk
 include flow/asap7.mk
 
 BUILD := build

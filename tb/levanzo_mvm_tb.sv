@@ -2117,6 +2117,7 @@ module levanzo_mvm_tb;
     read_reg(ADDR_STATUS, register);
     expect_value({"STATUS ", when}, register, 32'h1A);
     bist_status_tap(status);
+    $display("BIST fault %s: STATUS 0x%08h, BIST_STATUS %b", when, register, status);
     expect_value({"BIST_STATUS flags ", when}, status[3:0], 4'b0110);
     if (status[BIST_STATUS_BITS-1:4] !== expected)
       report($sformatf("BIST_STATUS fail bits %s: expected macro %0d alone, seen %b", when, macro,
@@ -2127,8 +2128,15 @@ module levanzo_mvm_tb;
     int macro;
     int cycles;
     logic [BIST_STATUS_BITS-1:0] status;
+    string given;
     macro = -1;
-    void'($value$plusargs("fault_macro=%d", macro));
+
+    // %d can read text such as 23x or abc as 0, so the digits are checked first
+    void'($value$plusargs("fault_macro=%s", given));
+    if (given.len() > 0 && given.len() <= 2) begin
+      macro = given.atoi();
+      foreach (given[i]) if (given[i] < "0" || given[i] > "9") macro = -1;
+    end
     if (macro < 0 || macro >= 10 * PARTITIONS) begin
       report("+fault_macro=N with N from 0 to 79 is needed");
       end_run();
