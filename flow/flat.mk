@@ -1,13 +1,15 @@
 # timing across the hierarchy: the top with each partition copy read from the
 # partition's own netlist and extraction, one session for each mode and corner
 
-flat_dir := $(BUILD)/flat
+FLAT_DIR ?= $(BUILD)/flat
+flat_dir := $(FLAT_DIR)
 
 FLAT_TOP_NETLIST  ?= $(top_dir)/final/final.v
 FLAT_TOP_SPEF     ?= $(top_dir)/final/final.spef
 FLAT_PART_NETLIST ?= $(BUILD)/$(part_design)/final/final.v
 FLAT_PART_SPEF    ?= $(BUILD)/$(part_design)/final/final.spef
 FLAT_MAX_SKEW     ?= 120.0
+FLAT_BIST_SELECT  ?= u_mbist.bist_select_q*
 
 # sessions side by side, which share THREADS between them
 FLAT_JOBS ?= 2
@@ -32,7 +34,7 @@ $(flat_summaries): $(flat_dir)/%/flat.summary: FORCE
 	    MODE_SDC=constraints/$(top_design)_$(call flat_mode,$*).sdc \
 	    CORNER_LIBS="$(libs_$(call flat_corner,$*))" \
 	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-	    PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) \
+	    PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF) BIST_SELECT='$(FLAT_BIST_SELECT)' \
 	    $(PNR_RUN) flow/flat_timing.tcl > $(@D)/flat.log 2>&1; then \
 	  grep -E '^Error' $(@D)/flat.log || tail -20 $(@D)/flat.log; exit 1; \
 	fi

@@ -47,6 +47,40 @@ dict for {ref cell} $boxes {
   }
 }
 
+# The BIST engine sets bist_select_q as a run starts, and only ctl_reset
+# clears it, so it stays at 1 for the whole BIST run and the SRAM address,
+# data and enables come from the engine alone. The top's bist SDC cannot
+# reach it inside the copies, so it is held here in every copy as the
+# partition's bist SDC holds it, on QN where the flop has no Q.
+set select_registers 0
+set select_pins {}
+if {$mode eq "bist"} {
+  set bits {}
+  foreach copy $copies {
+    set name [get_full_name $copy]
+    set cells [get_cells -quiet $name/$::env(BIST_SELECT)]
+    if {![llength $cells]} {
+      error "flat timing: no BIST select register $::env(BIST_SELECT) in $name"
+    }
+    lappend bits [llength $cells]
+    foreach cell $cells {
+      set pins [get_pins -quiet -of_objects $cell -filter "direction == output"]
+      if {![llength $pins]} {
+        error "flat timing: [get_full_name $cell] has no output to hold"
+      }
+      foreach pin $pins {
+        set value [expr {[string match */QN [get_full_name $pin]] ? 0 : 1}]
+        set_case_analysis $value $pin
+        lappend select_pins $pin
+      }
+    }
+  }
+  if {[llength [lsort -unique $bits]] != 1} {
+    error "flat timing: the copies hold different numbers of BIST select bits ($bits)"
+  }
+  set select_registers [::tcl::mathop::+ {*}$bits]
+}
+
 # wires of the top, then of each copy
 proc read_wires {} {
   read_spef $::env(TOP_SPEF)
@@ -122,14 +156,45 @@ set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
 
 # worst paths across a partition edge
+proc worst_path {delay args} {
+  set path [lindex [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    return {none - -}
+  }
+  list [format %.1f [get_property $path slack]] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
 set boundary [get_pins -of_objects $copies]
 foreach {check delay} {setup max hold min} {
-  set path [lindex [find_timing_paths -path_delay $delay -through $boundary -group_path_count 1 -sort_by_slack] 0]
-  if {$path eq ""} {
-    set crossing($check) {none - -}
-  } else {
-    set crossing($check) [list [format %.1f [get_property $path slack]] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  set crossing($check) [worst_path $delay -through $boundary]
+}
+
+# SRAM inputs, and those reached from registers outside the BIST engine,
+# which the bist mode must leave without a path
+set sram_inputs [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "is_memory"] \
+  -filter "direction == input && !is_clock"]
+if {![llength $sram_inputs]} {
+  error "flat timing: no SRAM input pins found"
+}
+set datapath_registers {}
+foreach cell [all_registers -cells] {
+  if {![string match */u_mbist.* [string map {\\ ""} [get_full_name $cell]]]} {
+    lappend datapath_registers $cell
+  }
+}
+foreach {check delay} {setup max hold min} {
+  set sram($check) [worst_path $delay -to $sram_inputs]
+  set sram_datapath($check) [worst_path $delay -from $datapath_registers -to $sram_inputs]
+}
+
+# paths between core_clk and axi_clk, each way
+set crossing_report $out/clock_crossing.rpt
+file delete $crossing_report
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+  foreach {check delay} {setup max hold min} {
+    set clocks($launch,$capture,$check) [worst_path $delay -from [get_clocks $launch] -to [get_clocks $capture]]
+    report_checks -path_delay $delay -from [get_clocks $launch] -to [get_clocks $capture] \
+      -format full_clock_expanded >> $crossing_report
   }
 }
 
@@ -196,6 +261,16 @@ if {[llength $srams]} {
 foreach check {setup hold} {
   puts $file "crossing_$check [join $crossing($check)]"
 }
+foreach check {setup hold} {
+  puts $file "sram_$check [join $sram($check)]"
+  puts $file "sram_datapath_$check [join $sram_datapath($check)]"
+}
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+  foreach check {setup hold} {
+    puts $file "clocks_${launch}_${capture}_$check [join $clocks($launch,$capture,$check)]"
+  }
+}
+puts $file "bist_select $select_registers [llength $select_pins]"
 puts $file "copies [llength $copies]"
 puts $file "seconds [expr {[clock seconds] - $started}]"
 close $file
