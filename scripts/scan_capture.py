@@ -15,6 +15,14 @@ CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7_75t_\w+$")
 PARTITION = "mvm_partition"
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 
+# statements of a flat structural netlist
+NAME = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
+STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
+DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?"
+                         r"((?:\\\S+|[A-Za-z_][\w$]*)(?:\s*,\s*(?:\\\S+|[A-Za-z_][\w$]*))*)\s*$")
+ASSIGNMENT = re.compile(r"^\s*assign\s+(\\\S+\s|[^\s=\\]+)\s*=\s*(\\\S+\s?|[^\s=\\]+)\s*$")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|[^()]*?)\s*\)", re.S)
+
 
 def parse_args():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -51,69 +59,107 @@ def port_bits(name, width):
 
 
 class Netlist:
-    """The cells of one flat module that the tracing needs, by instance name."""
+    """The cells of one flat module that the tracing needs, by instance name. Every statement
+    of the file must parse, or the netlist is refused."""
 
     def __init__(self, path):
         self.path = path
         text = path.read_text(errors="replace")
-        match = re.search(r"^\s*module\s+(\w+)", text, re.M)
-        if not match:
-            raise NetlistError("{}: no module".format(path))
-        self.module = match.group(1)
+
+        # comments are blanked in place, so that offsets still give line numbers
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", lambda match: re.sub(r"[^\n]", " ", match.group(0)), text,
+                      flags=re.S)
+        self.module = None
         self.inputs = set()
         self.outputs = set()
-        for match in re.finditer(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", text, re.M):
-            width = (match.group(2), match.group(3)) if match.group(2) else None
-            target = self.inputs if match.group(1) == "input" else self.outputs
-            target.update(port_bits(match.group(4), width))
 
         # net -> (kind, instance, source net or pin)
         self.driver = {}
         self.flops = {}
         self.gates = {}
         self.partitions = {}
-        statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
-        pin = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|[^()]*?)\s*\)", re.S)
-        for chunk in text.split(";"):
-            match = statement.match(chunk)
-            if not match or match.group(1) in ("module", "input", "output", "inout", "wire", "assign"):
-                continue
-            cell, name = match.group(1), net_name(match.group(2))
-            pins = {}
-            for connection in pin.finditer(match.group(3)):
-                value = connection.group(2)
-                if value.startswith("{"):
-                    pins[connection.group(1)] = [net_name(part) for part in value[1:-1].split(",")]
-                else:
-                    pins[connection.group(1)] = net_name(value)
-            if BUFFER.match(cell) or INVERTER.match(cell):
-                if "A" not in pins or "Y" not in pins:
-                    raise NetlistError("{}: {} {} lacks A or Y".format(path, cell, name))
-                self.set_driver(pins["Y"], ("inv" if INVERTER.match(cell) else "buf", name, pins["A"]))
-            elif SCAN_FLOP.match(cell):
-                for needed in ("D", "SI", "SE", "CLK", "QN"):
-                    if needed not in pins:
-                        raise NetlistError("{}: {} {} lacks {}".format(path, cell, name, needed))
-                pins["cell"] = cell
-                self.flops[name] = pins
-                self.set_driver(pins["QN"], ("flop", name, None))
-            elif CLOCK_GATE.match(cell):
-                pins["cell"] = cell
-                self.gates[name] = pins
-                self.set_driver(pins["GCLK"], ("gate", name, pins["CLK"]))
-            elif cell == PARTITION:
-                bits = {}
-                for port in ("scan_in", "scan_out"):
-                    nets = pins.get(port)
-                    if not isinstance(nets, list) or len(nets) != PART_CHAINS:
-                        raise NetlistError("{}: {} {} has no {} bits on {}".format(
-                            path, cell, name, PART_CHAINS, port))
-                    # a concatenation lists the highest bit first
-                    bits[port] = list(reversed(nets))
-                bits["core_clk"] = pins.get("core_clk")
-                self.partitions[name] = bits
-                for chain, net in enumerate(bits["scan_out"]):
-                    self.set_driver(net, ("part", name, chain))
+        offset = 0
+        chunks = text.split(";")
+        ending = chunks.pop()
+        for chunk in chunks:
+            try:
+                self.read_statement(chunk)
+            except NetlistError as error:
+                line = text.count("\n", 0, offset + len(chunk) - len(chunk.lstrip())) + 1
+                raise NetlistError("{}:{}: {}".format(path, line, error)) from None
+            offset += len(chunk) + 1
+        if self.module is None:
+            raise NetlistError("{}: no module".format(path))
+        if ending.split() != ["endmodule"]:
+            raise NetlistError("{}:{}: expected endmodule, found '{}'".format(
+                path, text.count("\n", 0, offset) + 1, " ".join(ending.split())[:80]))
+
+    def read_statement(self, chunk):
+        match = STATEMENT.match(chunk)
+        if match and match.group(1) == "module":
+            if self.module is not None:
+                raise NetlistError("a second module {} in a flat netlist".format(match.group(2)))
+            if not re.fullmatch(r"[\s\w$,\\\[\]]*", match.group(3)):
+                raise NetlistError("unparsed port list of module {}".format(match.group(2)))
+            self.module = match.group(2)
+            return
+        if self.module is None:
+            raise NetlistError("statement before the module: '{}'".format(" ".join(chunk.split())[:80]))
+        declaration = DECLARATION.match(chunk)
+        if declaration:
+            kind = declaration.group(1)
+            width = (declaration.group(2), declaration.group(3)) if declaration.group(2) else None
+            if kind in ("input", "output"):
+                target = self.inputs if kind == "input" else self.outputs
+                for name in NAME.findall(declaration.group(4)):
+                    target.update(port_bits(net_name(name), width))
+            return
+        assignment = ASSIGNMENT.match(chunk)
+        if assignment:
+            self.set_driver(net_name(assignment.group(1)), ("buf", "assign", net_name(assignment.group(2))))
+            return
+        if not match:
+            raise NetlistError("unparsed statement '{}'".format(" ".join(chunk.split())[:80]))
+        cell, name = match.group(1), net_name(match.group(2))
+        if cell in ("input", "output", "inout", "wire", "assign", "endmodule"):
+            raise NetlistError("unparsed {} statement '{}'".format(cell, " ".join(chunk.split())[:80]))
+        pins = {}
+        for connection in PIN.finditer(match.group(3)):
+            value = connection.group(2)
+            if value.startswith("{"):
+                pins[connection.group(1)] = [net_name(part) for part in value[1:-1].split(",")]
+            else:
+                pins[connection.group(1)] = net_name(value)
+        if PIN.sub("", match.group(3)).replace(",", "").strip():
+            raise NetlistError("unparsed pin list of {} {}".format(cell, name))
+        if BUFFER.match(cell) or INVERTER.match(cell):
+            if "A" not in pins or "Y" not in pins:
+                raise NetlistError("{} {} lacks A or Y".format(cell, name))
+            self.set_driver(pins["Y"], ("inv" if INVERTER.match(cell) else "buf", name, pins["A"]))
+        elif SCAN_FLOP.match(cell):
+            for needed in ("D", "SI", "SE", "CLK", "QN"):
+                if needed not in pins:
+                    raise NetlistError("{} {} lacks {}".format(cell, name, needed))
+            pins["cell"] = cell
+            self.flops[name] = pins
+            self.set_driver(pins["QN"], ("flop", name, None))
+        elif CLOCK_GATE.match(cell):
+            pins["cell"] = cell
+            self.gates[name] = pins
+            self.set_driver(pins["GCLK"], ("gate", name, pins["CLK"]))
+        elif cell == PARTITION:
+            bits = {}
+            for port in ("scan_in", "scan_out"):
+                nets = pins.get(port)
+                if not isinstance(nets, list) or len(nets) != PART_CHAINS:
+                    raise NetlistError("{} {} has no {} bits on {}".format(cell, name, PART_CHAINS, port))
+                # a concatenation lists the highest bit first
+                bits[port] = list(reversed(nets))
+            bits["core_clk"] = pins.get("core_clk")
+            bits["pins"] = pins
+            self.partitions[name] = bits
+            for chain, net in enumerate(bits["scan_out"]):
+                self.set_driver(net, ("part", name, chain))
 
     def set_driver(self, net, driver):
         if not isinstance(net, str):
@@ -187,6 +233,21 @@ def trace_chain(netlist, chain, part_chains, prefix):
         raise NetlistError("{}: starts at {}".format(where, driver))
     flops.reverse()
     return flops, wire_out
+
+
+def chain_parities(flops, wire_out):
+    """Inversion from the scan input to each flop's SI, and from the value that each flop
+    samples to the scan output, as (load, unload) pairs."""
+    total = wire_out
+    for _, wire in flops:
+        total ^= wire
+    parities = []
+    load = 0
+    for position, (_, wire) in enumerate(flops):
+        # besides the inverters on the wires, each flop passed inverts once at its QN
+        load ^= wire
+        parities.append((load ^ (position & 1), total ^ load ^ ((len(flops) - position) & 1)))
+    return parities
 
 
 def clock_of(netlists, path):
@@ -303,18 +364,8 @@ def main():
     inverted = 0
     for chain in sorted(chains):
         flops, wire_out = chains[chain]
-        length = len(flops)
-        beyond = [0] * length
-        parity = wire_out
-        for position in range(length - 1, -1, -1):
-            beyond[position] = parity
-            parity ^= flops[position][1]
-        load = 0
-        for position, (path, wire) in enumerate(flops):
-            # besides the inverters on the wires, each flop passed inverts once at its QN
-            load ^= wire
-            load_parity = load ^ (position & 1)
-            unload_parity = beyond[position] ^ ((length - position) & 1)
+        for position, ((path, _), (load_parity, unload_parity)) in enumerate(
+                zip(flops, chain_parities(flops, wire_out))):
             gates, root, parity = clock_of(netlists, path)
             inverted += parity
             roots[root] = roots.get(root, 0) + 1

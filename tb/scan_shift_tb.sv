@@ -64,18 +64,20 @@ module scan_shift_tb;
 `endif
 
   int length [CHAINS];
+  bit inversion [CHAINS];
   int measured [CHAINS];
   bit presented [CHAINS][EDGES + 1];
   int mismatches [CHAINS];
   int unknowns [CHAINS];
   int unsigned pattern [CHAINS];
 
-  // chain lengths, one "chain length" pair a line
+  // one "chain length inversion" line a chain, from the level's scan description
   task automatic read_lengths(output bit ok);
     string path;
     int file;
     int chain;
     int value;
+    int inverted;
     ok = 1;
     foreach (length[c]) length[c] = -1;
     if (!$value$plusargs("lengths=%s", path)) begin
@@ -89,8 +91,11 @@ module scan_shift_tb;
       ok = 0;
       return;
     end
-    while ($fscanf(file, "%d %d", chain, value) == 2) begin
-      if (chain >= 0 && chain < CHAINS) length[chain] = value;
+    while ($fscanf(file, "%d %d %d", chain, value, inverted) == 3) begin
+      if (chain >= 0 && chain < CHAINS) begin
+        length[chain] = value;
+        inversion[chain] = inverted != 0;
+      end
     end
     $fclose(file);
     foreach (length[c]) begin
@@ -157,17 +162,17 @@ module scan_shift_tb;
     $finish;
   end
 
-  // Each scan flop drives the next one from QN, so a chain of odd length inverts. The value
-  // sampled before edge e left the scan input at edge e - length.
+  // The description gives each chain's inversion from scan_in to scan_out. The value sampled
+  // before edge e left the scan input at edge e - length.
   task automatic check(int chain, int edge_number, logic seen);
     int source;
     logic expected;
     source = edge_number - length[chain];
     if (measured[chain] < 0 && edge_number > PHASE + 1 && edge_number <= 2 * PHASE &&
-        seen === (1'b1 ^ length[chain][0]))
+        seen === (1'b1 ^ inversion[chain]))
       measured[chain] = edge_number - PHASE - 1;
     if (source < 1) return;
-    expected = presented[chain][source] ^ length[chain][0];
+    expected = presented[chain][source] ^ inversion[chain];
     if ($isunknown(seen)) begin
       unknowns[chain]++;
       if (unknowns[chain] <= 3) $display("SCAN ERROR: chain %0d unknown before edge %0d", chain, edge_number);
