@@ -10,6 +10,10 @@ GLS_TOP_NETLIST  ?= $(call gls_netlist,$(BUILD)/$(top_design))
 GLS_PART_SCAN    ?= $(BUILD)/$(part_design)/place/scan_chains.rpt
 GLS_TOP_SCAN     ?= $(BUILD)/$(top_design)/place/scan_chains.rpt
 
+# scan shift takes its chains from the scan descriptions of the final netlists
+GLS_PART_SCAN_DESCRIPTION ?= $(BUILD)/scan/$(part_design).scan
+GLS_TOP_SCAN_DESCRIPTION  ?= $(BUILD)/scan/$(top_design).scan
+
 # SCAN_CUT=N ties the first scan input of chain N to 0 in a copy of the netlist,
 # GATE_HOLD=NAME keeps the clock gate of that instance name closed in capture in a copy, and
 # SRAM_FAULT=TERM,... sticks a bit in the SRAM models whose names hold every term
@@ -24,6 +28,7 @@ GLS_LOADS      ?= $(POWER_LOADS)
 
 gls_env = GLS_DIR=$(GLS_DIR) GLS_PART_NETLIST=$(GLS_PART_NETLIST) GLS_TOP_NETLIST=$(GLS_TOP_NETLIST) \
           GLS_PART_SCAN=$(GLS_PART_SCAN) GLS_TOP_SCAN=$(GLS_TOP_SCAN) PNR_RUN="$(PNR_RUN)" \
+          GLS_PART_SCAN_DESCRIPTION=$(GLS_PART_SCAN_DESCRIPTION) GLS_TOP_SCAN_DESCRIPTION=$(GLS_TOP_SCAN_DESCRIPTION) \
           CELL_LIBS="$(filter-out $(MACRO_LIBS),$(TYPICAL_LIBS))" MACRO_NAMES="$(MACRO_NAMES)" \
           SCAN_CUT=$(SCAN_CUT) GATE_HOLD='$(GATE_HOLD)' SRAM_FAULT='$(SRAM_FAULT)' GLS_JOBS=$(GLS_JOBS) \
           GLS_BUILD_JOBS=$(GLS_BUILD_JOBS)

@@ -52,25 +52,24 @@ check_files() {
   done < "$1"
 }
 
-# shift every chain of one level, in four states
+# shift every chain of one level, in four states, with the lengths of the level's scan description
 scan() {
   local level=$1
   local dir=$out/scan_$level
-  local part top lengths_options=() defines=() netlists=() cut_options=()
+  local part top description=${GLS_PART_SCAN_DESCRIPTION:-} defines=() netlists=() cut_options=()
   [[ $level == part || $level == top ]] || fail "level part or top, not $level"
   rm -rf "$dir"
   mkdir -p "$dir"
-  [ -f "$GLS_PART_SCAN" ] || fail "missing $GLS_PART_SCAN"
+  [ "$level" = top ] && description=${GLS_TOP_SCAN_DESCRIPTION:-}
+  [ -f "$description" ] || fail "missing $description"
   netlist_of part part "$GLS_PART_NETLIST" "$dir"
-  lengths_options=(--part-report "$GLS_PART_SCAN")
   netlists=("$part")
   if [ "$level" = top ]; then
-    [ -f "$GLS_TOP_SCAN" ] || fail "missing $GLS_TOP_SCAN"
     netlist_of top top "$GLS_TOP_NETLIST" "$dir"
-    lengths_options+=(--top-report "$GLS_TOP_SCAN")
     netlists+=("$top")
     defines=(+define+SCAN_TOP)
   fi
+  local lengths_options=(--description "$description" --netlists "${netlists[@]}")
 
   # a chain cut at its first flop, in a copy of the netlist that holds the flop
   if [ -n "${SCAN_CUT:-}" ]; then
