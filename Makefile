@@ -187,6 +187,7 @@ part-timing:
 	done; done
 
 include flow/top.mk
+include flow/handoff.mk
 
 $(foreach level,$(LEVELS),$(foreach stage,$($(level)_stages),$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level)))$(eval $(call check_rules,$(level))))
@@ -219,8 +220,9 @@ clean-part clean-top: clean-%:
 # list of those that failed ends the output. The steps are called through
 # step_make, so that make -n only lists them.
 step_make = $(MAKE)
-signoff_steps := part-final top-final handoff part-check top-check sim4 flat-timing equiv-part equiv-top \
-                 check-shares scan-shift scan-capture gls-bist gls-activity check-power check-ir handoff-tables
+signoff_steps := part-final top-final handoff view-check part-check top-check sim4 flat-timing equiv-part \
+                 equiv-top check-shares scan-shift scan-capture gls-bist bist-map bist-map-gls gls-activity \
+                 check-power check-ir handoff-tables
 SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff

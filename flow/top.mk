@@ -52,25 +52,6 @@ top-bumps: $(call stage_product,top,floorplan)
 	python3 scripts/bump_sources.py $(top_dir)/floorplan/bumps.tcl $(top_bump_sources)
 	@git diff --quiet -- $(top_bump_sources) 2>/dev/null || echo "$(top_bump_sources) changed: commit it with the floorplan change"
 
-# Hand-off views of both levels in one folder a level: GDS, abstract,
-# Liberty a corner, netlist, extraction and the constraints of every mode.
-handoff_dir := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: $(call final_product,part) $(top_final_product)
-	@rm -rf $(handoff_dir)
-	@for level in $(part_design):$(abstract_dir) $(top_design):$(top_abstract_dir); do \
-	  design=$${level%%:*}; views=$${level#*:}; out=$(handoff_dir)/$$design; mkdir -p $$out; \
-	  cp $(BUILD)/$$design/final/final.gds $$out/$$design.gds && \
-	  cp $(BUILD)/$$design/final/final.v $$out/$$design.v && \
-	  cp $(BUILD)/$$design/final/final.spef $$out/$$design.spef && \
-	  cp $$views/$$design.lef $$out/ && \
-	  for corner in $(abstract_corners); do cp $$views/$${design}_$$corner.lib $$out/ || exit 1; done && \
-	  cp constraints/$${design}_func.sdc constraints/$${design}_shift.sdc constraints/$${design}_bist.sdc \
-	    constraints/$${design}_common.sdc $$out/ || exit 1; \
-	done
-	@cd $(handoff_dir) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS && cat SHA256SUMS
-
 # The README's picture of the floorplan, from the final GDS: the partitions
 # with their SRAMs, the cells of the band and the row channel, and the mesh.
 top_floorplan_picture := runs/$(top_design)_floorplan.png
