@@ -220,7 +220,7 @@ clean-part clean-top: clean-%:
 # list of those that failed ends the output. The steps are called through
 # step_make, so that make -n only lists them.
 step_make = $(MAKE)
-signoff_steps := part-final top-final handoff view-check part-check top-check sim4 flat-timing equiv-part \
+signoff_steps := part-final top-final handoff handoff-check view-check part-check top-check sim4 flat-timing equiv-part \
                  equiv-top check-shares scan-shift scan-capture gls-bist bist-map bist-map-gls gls-activity \
                  check-power check-ir handoff-tables
 SIGNOFF_JOBS ?= 6

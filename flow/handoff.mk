@@ -177,3 +177,26 @@ handoff: $(handoff_products)
 	$(call handoff_copy,part)
 	$(call handoff_copy,top)
 	@cd $(handoff_dir) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS && cat SHA256SUMS
+
+# Each level's hand-off folder timed on its own, in OpenSTA and in the
+# flow's timer, against the flow's final timing. The top reads the
+# partition's views from the partition's folder.
+handoff_check_dir   := $(BUILD)/handoff_check
+HANDOFF_CHECK_DIR   ?= $(handoff_dir)
+HANDOFF_JOBS        ?= 4
+handoff_timer        = $(let THREADS,1,$(PNR_RUN))
+part_handoff_blocks :=
+top_handoff_blocks   = $(HANDOFF_CHECK_DIR)/$(part_design)
+
+define handoff_check_rule
+.PHONY: $(1)-handoff-check
+$(1)-handoff-check:
+	python3 scripts/handoff_timing.py $(HANDOFF_CHECK_DIR)/$($(1)_design) --flow $(handoff_sdc_dir)/$($(1)_design) \
+	  --slow-libs "$(SLOW_LIBS)" --fast-libs "$(FAST_LIBS)" --lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  $(addprefix --block ,$($(1)_handoff_blocks)) --flow-timer "$(handoff_timer)" \
+	  --out $(handoff_check_dir)/$($(1)_design) --jobs $(HANDOFF_JOBS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_check_rule,$(level))))
+
+.PHONY: handoff-check
+handoff-check: part-handoff-check top-handoff-check
