@@ -30,11 +30,12 @@ power and test the block.
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels from their final stages into
-``build/handoff/levanzo_mvm/`` and ``build/handoff/mvm_partition/``, and writes the sha256 sum
-of every file to ``build/handoff/SHA256SUMS``. The target copies only, so a hand-off folder is
-current only if it is newer than both final stages. Compare its sums with the final files
-before delivery. In the table, DESIGN is ``levanzo_mvm`` or ``mvm_partition``.
+``make handoff`` writes the views of both levels into ``build/handoff/levanzo_mvm/`` and
+``build/handoff/mvm_partition/``, and then the sha256 sum of every file into
+``build/handoff/SHA256SUMS``. Every view is made again when the content of anything that it is
+written from has changed, as the layout stages are, so a hand-off folder is never older than
+the final databases, constraints and scripts behind it. In the table, DESIGN is
+``levanzo_mvm`` or ``mvm_partition`` and CORNER is ``slow``, ``typical`` or ``fast``.
 
 .. list-table::
    :header-rows: 1
@@ -51,17 +52,13 @@ before delivery. In the table, DESIGN is ``levanzo_mvm`` or ``mvm_partition``.
      - ``DESIGN.lef``
      - the final database
      - obstruction of the fakeram LEF
-   * - timing, SS 0.63 V 100 C
-     - ``DESIGN_slow.lib``
-     - the final database and its SPEF, func mode
+   * - timing, func mode
+     - ``DESIGN_CORNER.lib``
+     - the final database and its SPEF, func constraints without port drivers
      - typical fakeram Liberty
-   * - timing, TT 0.70 V 25 C
-     - ``DESIGN_typical.lib``
-     - as above
-     - typical fakeram Liberty
-   * - timing, FF 0.77 V 0 C
-     - ``DESIGN_fast.lib``
-     - as above
+   * - timing, shift and bist modes
+     - ``DESIGN_shift_CORNER.lib``, ``DESIGN_bist_CORNER.lib``
+     - as above, with the mode's constraints
      - typical fakeram Liberty
    * - netlist
      - ``DESIGN.v``
@@ -69,16 +66,24 @@ before delivery. In the table, DESIGN is ``levanzo_mvm`` or ``mvm_partition``.
      - instances of the fakeram cells
    * - parasitics
      - ``DESIGN.spef``
-     - extraction of the final database
+     - the router's extraction of the final database (``extract_parasitics`` with the kit's
+       RC rules), one set for every corner
      - none
    * - constraints
-     - ``DESIGN_func.sdc``, ``DESIGN_shift.sdc``, ``DESIGN_bist.sdc``, ``DESIGN_common.sdc``
-     - constraints/, as committed
+     - ``DESIGN_func.sdc``, ``DESIGN_shift.sdc``, ``DESIGN_bist.sdc``
+     - the committed constraints of the mode, with each port budget's reference pin resolved
+       on the final database and SPEF
      - a derate of 10% on the fakeram cells
+   * - scan chains
+     - ``DESIGN.scan``
+     - the final netlists, traced chain by chain and checked against the stitch reports
+     - none
 
-The chip reads the top's views. The partition's views serve flat timing, simulation and LVS of
-the top, because the top's netlist and SPEF hold each partition as one instance of
-``mvm_partition``.
+The corners are SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The chip reads the top's
+views. The partition's views serve flat timing, simulation and LVS of the top, because the
+top's netlist and SPEF hold each partition as one instance of ``mvm_partition``, and the top's
+timing in every mode reads the partition's func view of the same corner, as the layout flow
+and sign-off do.
 
 The SRAMs are the kit's fakeram macros, which come with a typical timing view only and no
 layout. Every timing view of both levels, at each corner, therefore takes its SRAM arcs from
@@ -89,12 +94,210 @@ figures of the requirements, and are estimates. A simulation of either netlist n
 project's SRAM models in sim/, because the kit's ``fakeram_256x64`` model ORs the data of
 two writes (design review, DR-9).
 
-The timing views model the func mode only. Scan shift and memory BIST timing at the chip level
-needs the netlists and SPEF of both levels with the shift and bist constraints. Each mode file
-sets its clocks and case analysis and then reads ``DESIGN_common.sdc``, which sources the
-sign-off command's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. Where that file is not
-installed, each ``{*}[at_mean_arrival CLOCK]`` must be replaced by ``-clock CLOCK``, and the
-budgets then count from the ideal clock edge rather than from the registers' mean arrival.
+Constraints
+~~~~~~~~~~~
+
+Each level has one SDC for each mode and corner, ``DESIGN_MODE_CORNER.sdc`` with CORNER ``slow``
+or ``fast``. It is the committed constraints of the mode with the common part read in, and every
+exception keeps its written reason. The port budgets count from the mean clock arrival at the
+registers, so each names as its reference pin the register clock pin that the timing of the final
+database and SPEF picked at that corner (``-reference_pin``). The pin differs between SS and FF,
+and at the top the SS pin would cost 14 ps of setup at FF, so each corner has its own file. The
+files source nothing, and are read once, after the netlist and before the SPEF, with
+``set_propagated_clock [all_clocks]`` on the built trees. ``make handoff-check`` reads each
+level's folder, with only the kit's Liberty and LEFs besides, in a fresh OpenSTA session and in a
+session of the flow's timer, in every mode at SS and FF. No endpoint is unconstrained in any
+of them. The figures below come from that run on the final layouts of release 1.1, beside the
+flow's final timing on the same SPEF and the sign-off run of release 1.1, which extracts the
+layout again.
+
+.. list-table:: Worst setup and hold slack of the hand-off, in ps
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - OpenSTA, hand-off folder
+     - flow's timer, hand-off folder
+     - flow's final timing
+     - sign-off
+   * - mvm_partition
+     - func and bist
+     - SS
+     - 10.5 / 35.2
+     - 9.8 / 33.4
+     - 9.8 / 33.4
+     - 14.5 / 33.9
+   * - mvm_partition
+     - func and bist
+     - FF
+     - 183.8 / 13.6
+     - 183.5 / 13.6
+     - 183.5 / 13.6
+     - 185.5 / 13.3
+   * - mvm_partition
+     - shift
+     - SS
+     - 4,825.8 / 35.2
+     - 4,825.0 / 33.4
+     - 4,825.0 / 33.4
+     - 4,829.9 / 33.9
+   * - mvm_partition
+     - shift
+     - FF
+     - 4,998.6 / 13.6
+     - 4,998.3 / 13.6
+     - 4,998.3 / 13.6
+     - 5,000.3 / 13.3
+   * - levanzo_mvm
+     - func and bist
+     - SS
+     - 7.9 / 17.2
+     - 6.1 / 17.3
+     - 6.1 / 17.3
+     - 6.5 / 19.6
+   * - levanzo_mvm
+     - func and bist
+     - FF
+     - 158.2 / 12.2
+     - 154.3 / 12.2
+     - 154.3 / 12.2
+     - 156.4 / 7.1
+   * - levanzo_mvm
+     - shift
+     - SS
+     - 517.4 / 17.2
+     - 494.6 / 17.3
+     - 494.6 / 17.3
+     - 517.7 / 19.6
+   * - levanzo_mvm
+     - shift
+     - FF
+     - 625.0 / 12.2
+     - 613.5 / 12.2
+     - 613.5 / 12.2
+     - 624.9 / 7.1
+The flow's timer gives its final figures exactly from the hand-off folder. OpenSTA gives the
+same figures from the hand-off SDC as from the flow's applied constraints, and differs from the
+flow's timer by 0.3 to 3.9 ps in func and bist, by its own delay calculation, and by up to
+22.9 ps (optimistic) at the top in shift, on the path from the TAP's tdo register to tdo, whose
+reference register is clocked through a clock gate. There sign-off's own extraction and timer
+give 517.7 ps at SS, close to OpenSTA's 517.4 ps, so the flow's timer is the pessimistic one on
+that path. Sign-off's extraction reads less hold at the top (+7.1 ps at FF) than the flow's
+(+12.2 ps).
+
+The kit's clock-gate cells (``ICG*``) carry a condition on their CLK to GCLK fall arc that makes
+OpenSTA disable the rise arc while SE is held at 1, so in the shift mode no rising edge passes a
+gate held open and every gated register loses its clock. The check's OpenSTA session therefore
+reads copies of the kit's sequential Liberty with that condition removed (ten arcs a file), and
+the chip's timing must do the same with any timer that behaves so. At the top, 161 endpoints in
+func and bist (the partitions' scan_in pins, the first flops of the top's chains and the first
+stage of the AXI reset synchronizer) are reached only from scan_in and axi_rst_n, which carry
+no input delay but a maximum delay. OpenSTA lists them as unconstrained endpoints, and the check
+proves for each that every path to it is bounded by that maximum delay.
+
+Timing views of the modes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each view is written with one corner loaded, from the mode's constraints without port
+drivers, because the timing model would count the clock port's driver into every arc. The
+top's bist views equal its func views at every corner, since the BIST select that tells the
+modes apart sits inside the partitions and no partition port reaches an SRAM. The shift views
+time the scan ends against their chains' clocks. Each view was timed as the only cell of a
+wrapper netlist and compared with the final netlist and SPEF under the same mode's
+constraints and corner, with every budget counted from the clock port (``make view-check``).
+The worst difference per port group over SS, TT and FF, view minus netlist, is given below.
+
+.. list-table:: Worst difference between view and netlist, in ps (* over 2 ps)
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - func
+     - shift
+     - bist
+   * - levanzo_mvm
+     - matrix stream
+     - 0.7
+     - 0.7
+     - 0.7
+   * - levanzo_mvm
+     - slopes
+     - 0.6
+     - 0.6
+     - 0.6
+   * - levanzo_mvm
+     - applied commands
+     - 0.6
+     - 0.6
+     - 0.6
+   * - levanzo_mvm
+     - commands
+     - 2.0
+     - 2.0
+     - 2.0
+   * - levanzo_mvm
+     - AXI4-Lite
+     - 8.3 (*)
+     - 1.2
+     - 8.3 (*)
+   * - levanzo_mvm
+     - TAP
+     - 0.5
+     - 0.5
+     - 0.5
+   * - levanzo_mvm
+     - scan
+     - 583.1 (*)
+     - 1.1
+     - 583.1 (*)
+   * - levanzo_mvm
+     - resets
+     - 488.4 (*)
+     - 488.4 (*)
+     - 488.4 (*)
+   * - mvm_partition
+     - control
+     - 0.2
+     - 0.2
+     - 0.2
+   * - mvm_partition
+     - stream slice
+     - 0.0
+     - 0.0
+     - 0.0
+   * - mvm_partition
+     - vectors
+     - 0.8
+     - 0.8
+     - 0.8
+   * - mvm_partition
+     - partial sums
+     - 0.9
+     - 0.9
+     - 0.9
+   * - mvm_partition
+     - BIST
+     - 0.8
+     - 0.8
+     - 0.8
+   * - mvm_partition
+     - scan
+     - 0.8
+     - 0.8
+     - 0.8
+
+Three differences exceed 2 ps:
+
+- The scan ends in func and bist, and the resets in every mode, are bounded by
+  ``set_max_delay -ignore_clock_latency``, which a timing model cannot hold. The view's arcs
+  include the clock insertion delay instead, so the view gives core_rst_n up to 488 ps and
+  trst_n up to 119 ps more recovery slack than the netlist. The chip must time the reset
+  release against the bound given under Resets, from the netlist, and not from the view. The
+  scan ends keep over 8.8 ns of slack in either.
+- The AXI4-Lite input setup in func and bist is up to 8.3 ps pessimistic in the view
+  (s_axi_wstrb[0], rising). It appears only with scan_en held at 0, and its cause was not
+  found. The error is on the safe side.
 
 Pins
 ----
@@ -145,12 +348,35 @@ Clocks
 axi_clk must be made from core_clk by a divider outside the block and must reach its pin with
 its rising edges aligned to alternate rising edges of core_clk at the core_clk pin. The
 constraints define it as a clock generated from the core_clk pin, divided by two with no offset
-and a 50% duty cycle, and time every path between the two domains as synchronous. Any skew
-between the two pins that the chip adds is covered only by the clocks' uncertainty (3% of the
-period for setup, 10 ps for hold), so the two pins must be balanced as sinks of one tree. The
-worst setup slack from core_clk to axi_clk in the func mode at SS was 90.4 ps in the top's third
-whole sign-off run. The hold slack of the paths between the two domains was not isolated in its
-reports, so the skew that the chip may add is not established. The AXI4-Lite master must
+and a 50% duty cycle, and time every path between the two domains as synchronous. The
+chip may add skew between the two pins up to the limits below. They are the worst slacks of the
+paths between the two domains, after the clocks' uncertainty (3% of the period for setup,
+10 ps for hold), with setup at SS and hold at FF, from ``make flat-timing``, which reads the
+router's extraction of both levels. An axi_clk edge that arrives late takes from the core to
+AXI hold and the AXI to core setup, and an early one from the core to AXI setup and the AXI to
+core hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - core to AXI, setup SS / hold FF (ps)
+     - AXI to core, setup SS / hold FF (ps)
+     - axi_clk later by at most (ps)
+     - axi_clk earlier by at most (ps)
+   * - func and bist
+     - 59.5 / 90.0
+     - 77.5 / 109.0
+     - 77.5
+     - 59.5
+   * - shift
+     - 9,063.3 / 90.0
+     - 9,059.0 / 109.0
+     - 90.0
+     - 109.0
+
+The chip must therefore keep the axi_clk pin within 59.5 ps before and 77.5 ps after the
+core_clk pin, at every corner. Every worst path is between registers of the top. The AXI4-Lite master must
 launch and capture the s_axi ports on axi_clk in the same phase.
 
 tck has no fixed phase to the core. Its crossings pass two-stage synchronizers, and tdo
@@ -321,9 +547,10 @@ Test access
 
 With test_mode at 1 every clock gate is transparent. With scan_en also at 1 the 160 chains
 shift from scan_in[n] to scan_out[n], each chain in one clock domain. The scan flop of the kit
-has only an inverted output, so a chain inverts once per flop. The chain lengths come from the
-stitch reports of the placed databases, and the scan shift simulation of both final netlists
-passed on every chain (run record, Netlist simulations of both levels). A capture run loads
+has only an inverted output, so a chain inverts once per flop. ``DESIGN.scan`` gives each chain's
+ports, clock and edge, scan enable and test mode, length, inversion and flops in shift order,
+traced through the final netlists (Scan description). The scan shift simulation of both final
+netlists takes its chains from these files and passed on every chain. A capture run loads
 every chain, pulses the clocks once with scan_en at 0 and test_mode at 1, and checks each
 unloaded bit against the value at its flop's D pin (same record, Scan capture), so a clock
 gate that is not transparent in capture fails it. It is a zero-delay run and says nothing of
@@ -395,25 +622,30 @@ A run is started as follows:
 
 BIST_STATUS bits 0 to 3 are running, done, hold and refused. The STATUS register on the
 AXI4-Lite port shows the same four flags and a failure in any macro. The fail bits read 0
-until done reads 1 in the same capture. In simulation of both final netlists through the TAP all 80 macros passed, and a stuck bit put
-into one SRAM model was reported in its own fail bit (run record, Netlist simulations of both
-levels).
+until done reads 1 in the same capture. In simulation of both final netlists through the TAP all
+80 macros passed. A stuck bit put into each of the 80 SRAM models in turn, at 0 and at 1, set
+its own fail bit alone and the failure flag of STATUS in the RTL, and so did one macro in each
+partition on the final netlists (``make bist-map``, ``make bist-map-gls``).
 
 Sign-off status
 ---------------
 
-In ``make signoff`` of commit 8aab9b9 both levels gave SIGNOFF PASS and every project check
-passed, on layouts byte-identical to those of commit fc0b422 and release 1.0, and
-``signoff/pending`` is empty (run record, Sign-off with every step of make signoff). The top's
-hold slack at FF is +7.1 ps.
+Release 1.1 is commit 7fe87ff. In a clean clone of it, ``make signoff`` built both levels,
+made the hand-off and ran every project check, the hand-off, view and BIST fail-map checks
+among them, and both levels gave SIGNOFF PASS, and ``signoff run --release`` passed at both
+levels on that build (run record, Release 1.1). The final GDS and DEF of both levels are
+byte-identical to those of release 1.0, and ``signoff/pending`` is empty. The top's hold slack
+at FF is +7.1 ps.
 
 Other points that were not established:
 
 - The SRAM views are placeholders. Their timing is typical-only at every corner, the GDS has no
   SRAM layout, and every SRAM power figure is an estimate.
-- The timing views cover the func mode only, and the constraints need the sign-off command's
-  ``at_mean_arrival`` or the replacement given under Hand-off views.
 - The south pin order has not been checked against the neighbours' port lists.
-- The skew that the chip may add between the core_clk and axi_clk pins.
 - The per-level half-load ratio of the top's own cells (in the standard-cell power table)
   exceeds 58%, while the specification's limit, which binds the whole block, is met.
+- The timing views overstate the recovery slack of the resets, as given under Timing views of
+  the modes, and there is no hand-off SDC for the TT corner.
+- The sampled DRC has checked 114 of the partition's 154 windows in 31 draws and 812 of the
+  top's 1,539 in six, 459 of the 675 that hold the band and channels, each draw without a
+  marker beyond a stock block's classes (run record, DRC coverage by repeated sign-off draws).

@@ -13,23 +13,36 @@ SRAMs (80 in all).
 The picture shows the top's final GDS of commit fc0b422, drawn by `make top-readme-picture`: the eight partitions with their SRAMs (orange) and cells,
 the band and the row channel with the top's cells, and the M8 (red) and M9 (blue) mesh.
 
-**Status: signed off at both levels. Release 1.0 is commit 1094c96:** `signoff run --release`
-gave SIGNOFF PASS at both levels on it (runs/2026-12-23_release_1.0.rst). In a fresh clone
-of commit 8aab9b9, `make signoff` built both levels to GDS, ran every project check, and gave
-SIGNOFF PASS at `mvm_partition` (27 checks) and at `levanzo_mvm` (28 checks), ending
-`make signoff: every step passed` (runs/2026-12-23_final_signoff.rst). Its layouts are
-byte-identical to those of commit fc0b422 and release 1.0. The figures below come from that
-run unless the row says otherwise. One aim of the closure is missed: the top's hold at FF is
-+7.1 ps against the +10.7 ps it meant to keep (Known weaknesses). RTL freeze is declared
-(runs/2026-12-23_rtl_freeze.rst). The integration notes for the chip team are in
-doc/integration.rst.
+**Status: signed off at both levels. Release 1.1 is commit 7fe87ff.** It changes views,
+scripts, benches and documents only: the hand-off constraints stand alone, one file for each
+level, mode and corner; every mode has Liberty views at SS, TT and FF; each level has a scan
+description; and `make handoff` makes again whatever is stale by content. In a fresh clone of
+commit 7fe87ff with an empty build folder, `make signoff` built both levels to GDS, ran every
+project check, the new hand-off, view and BIST fail-map checks among them, and gave SIGNOFF
+PASS at `mvm_partition` (27 checks) and at `levanzo_mvm` (28 checks), ending `make signoff:
+every step passed`. `signoff run --release` then gave SIGNOFF PASS at both levels on that
+build (runs/2026-12-24_release_1.1.rst). The commits after 7fe87ff add records, documents
+and the reader of the DRC draws' windows, none of which make signoff reads. The final GDS and DEF of both levels are
+byte-identical to those of release 1.0 (commit 1094c96, rebuilt for the comparison):
+
+| File | sha256 |
+|---|---|
+| mvm_partition final GDS | `a85645f98f5c759652380cfdf22d5826f50d401d63c42e5673e807e461dbbf7f` |
+| mvm_partition final DEF | `37909c5867492c0b3c52fe761a2a7b8dce03697ac0e04b632e0c6d125848ba59` |
+| levanzo_mvm final GDS | `648fd5e0ff401d8e109593ca935a864efadbbbd45dad0c0fed01e8824c236c46` |
+| levanzo_mvm final DEF | `39aaba3cf8aaf3e60429985443ebdc3f0ca77109d17f6ce9bb3bb44eb4c5ab6e` |
+
+The figures below come from that `make signoff` run unless the row says otherwise. Open:
+the top's hold at FF is +7.1 ps against the +10.7 ps it meant to keep, and DRC has checked
+74% of the partition and 53% of the top (Known weaknesses). RTL freeze is declared (runs/2026-12-23_rtl_freeze.rst). The
+integration notes for the chip team are in doc/integration.rst.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Lanes L | 6 to 14 | 14 (37 row groups) | bench, workload |
 | Latency, last slope to last command | at most 512 G + 64 = 19,008 cycles | 18,971 cycles, stream never stalled | bench, workload |
 | Placed cells | about 330,000 | 317,054 (31,335 a partition, 66,374 at the top) | sign-off placed_cells |
-| Partition utilization | 63% of the free area | 63.2% at the floorplan with taps, 70.1% routed | partition floorplan and route stages |
+| Partition utilization | 63% of the free area | 63.2% at the floorplan with taps, 65.4% placed (band 62 to 66%), 70.1% routed | partition floorplan stage, `make part-check`, route stage |
 | Outline | about 2.2:1, long side south | 562.79 x 268.92 um, 2.09:1, 151,345 um2 | sign-off goals |
 | Channels between partitions | at most 12 um | 6.8 um columns, 10.8 um row, 11.0 um west | `make top-check` |
 | Partition timing, all modes | slack at least 0 | setup +14.5 ps (SS), hold +13.3 ps (FF) | partition sign-off |
@@ -41,15 +54,18 @@ doc/integration.rst.
 | Idle and half-load standard-cell power | at most 15% and 58% of full load | 3.1% and 53.4% (253.3 mW full) | `make check-power` |
 | Static drop, sign-off, full load | 2.0% at the top | partition 0.19%, top 1.75% VDD and 1.87% VSS | sign-off ir |
 | Static drop at 1.25 x full load | 3% in all (0.5% partition, 2.5% top) | partition 0.37%, top 1.74% (own table) | `make check-ir` |
-| DRC | no marker beyond a stock block's classes | 0 at both levels; top on 3 draws, partition on 6 | sign-off drc |
+| DRC | no marker beyond a stock block's classes | 0 on every draw: partition 31 draws covering 114 of 154 windows (74%), top 6 draws covering 812 of 1,539 (68% of the band and channels) | sign-off drc, runs/2026-12-24_drc_coverage.rst |
 | Scan chains | at most 500 flops, one clock each | 16 of 255 a partition, 160 at the top | `make scan-shift` |
 | Scan capture | every clock gate transparent in capture | 43,290 flops, 0 mismatches, 99 of 99 gates exercised | `make scan-capture` |
-| Memory BIST through the TAP | every macro, final netlist | 80 of 80 pass | `make gls-bist` |
-| Equivalence of the last netlists | proved | partition 459 s, top 12 s | `make signoff` |
+| Memory BIST through the TAP | every macro, final netlist | 80 of 80 pass; a stuck bit in each of the 80 SRAMs sets its own fail bit alone (RTL), one SRAM a partition on the netlists | `make gls-bist`, `make bist-map`, `make bist-map-gls` |
+| Equivalence of the last netlists | proved | partition 327 s, top 12 s | `make signoff` |
 | Mutants caught | 85% over all modules, 70% in control | top 28/30 and 18/20, partition 27/30 and 18/20 | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | CI time | about 30 minutes | 26 min 41 s (commit 2d90db7) | `.ci/run` in a fresh clone |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every project check passed | `make signoff`, commit 8aab9b9 |
+| Hand-off constraints | stand alone, every endpoint constrained | no file sourced; the flow's timer on the hand-off folder gives its final timing to 0.00 ps, OpenSTA leaves no endpoint unconstrained in any mode | `make handoff-check` |
+| Timing views of every mode | match the netlist | within 2.0 ps per port group, but for the resets, the scan ends in func and 8.3 ps on AXI4-Lite (Known weaknesses) | `make view-check` |
+| Skew the chip may add, axi_clk to core_clk | established | axi_clk at most 59.5 ps early or 77.5 ps late | `make flat-timing` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every project check passed, and at the release bars | `make signoff` of commit 7fe87ff, `signoff run --release` |
 
 signoff/pending is empty. The run records in runs/ say what failed and what went unchecked.
 Power and drop figures rest on the typical-only fakeram
@@ -83,7 +99,9 @@ Yosys, Verilator and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
 
     make part-final                   # the partition from synthesis to GDS, LEF and Liberty views
     make top-final                    # the top from synthesis through routing, ECO and GDS
-    make handoff                      # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make handoff                      # GDS, LEF, Liberty of every mode, netlist, SPEF, SDC and scan description of both levels
+    make view-check                   # each Liberty view against its netlist, port group by port group
+    make handoff-check                # the hand-off constraints timed alone, against the flow's timing
     make handoff-tables               # power, share and drop tables of the hand-off (doc/power_tables.rst)
     make top-readme-picture           # the floorplan picture above, from the top's final GDS
     make part-check top-check         # floorplan and scan targets on the placed layouts
@@ -91,6 +109,7 @@ Yosys, Verilator and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
     make equiv-part equiv-top         # the last netlist of each level against its RTL
     make check-shares                 # clock-gated flops and SLVT share
     make scan-shift gls-bist          # shift through every chain, BIST through the TAP
+    make bist-map bist-map-gls        # a stuck bit in each SRAM in turn, and its fail bit
     make scan-capture                 # load, one capture pulse and unload on every chain
     make gls-activity check-power     # gate-level activity, and the power ratios
     make check-ir                     # static drop at 1.25 x full load, per rail and level
@@ -128,8 +147,10 @@ GDS to the same bytes as this checkout's build.
   drain's last-row bit (both last rows are odd), the bank-1 address priority (bank 1 is never
   written and read in one cycle), and three reset terms of the drain and its enable that the
   next frame start clears.
-- The BIST fail-bit map to macros is tested for partitions 2 and 3 only, and the models' check
-  after a whole March C- run does not judge accesses within a run cut short by a core reset.
+- The BIST fail map is tested with one stuck bit a macro (bit 45 of word 77), on every macro
+  in the RTL but on 8 of the 80 in the netlists, so it shows the wiring of the fail bits and not
+  the March C- coverage of other faults. The models' check after a whole March C- run does not
+  judge accesses within a run cut short by a core reset.
 - Sign-off's static drop draws each partition's power on the line through its centre. The
   top's grid is laid so that every copy meets the same straps there, which is what brought the
   drop under its limit. A run of the top's drop alone, while the partition's own run is stale,
@@ -138,21 +159,32 @@ GDS to the same bytes as this checkout's build.
 - The partition's 0.608 um M6 pins keep pdngen's 288 nm V5 cuts, so V5.M6.AUX.2 (a V5 as wide
   as its M6) marks about 15,000 places a draw against 4,850 with the kit's pins. Stock blocks
   break the rule too, and sign-off does not judge it.
-- The partition's DRC samples 36 of its 154 windows a draw, and the top's 308 of 1,539, so a
-  passing draw covers about a quarter of each die (the draws that ran are in
-  runs/2026-12-23_grid_closure.rst).
+- The sampled DRC has seen 114 of the partition's 154 windows in 31 draws (74%, against the
+  90% aimed at) and 812 of the top's 1,539 in six (459 of the 675 in the band and channels).
+  The draw favours windows with more signal wires, so those over the SRAMs are rarely drawn
+  (runs/2026-12-24_drc_coverage.rst).
 - The partial clear of CTRL by an asynchronous axi_rst_n cannot be shown in simulation. The fix
   rests on the synchronous reset structure, which the crossing check reads in the netlist.
 - trst_n is listed as a crossing of its own kind, which the sign-off command does not verify.
 - The top's slope hold-off is global, so slope beats arrive at most one in seven cycles.
-- Flat timing gives the bist mode the func mode's figures, because the partitions' BIST select
-  is a register inside them that the top's constraints do not hold. Its port budgets count from
-  the mean arrival over both levels, so port paths are shown there and not judged.
+- Flat timing holds the partitions' BIST select in the bist mode only. The func session leaves
+  it free and so also times the engine's paths into the SRAMs, which is pessimistic. Its port
+  budgets count from the mean arrival over both levels, so port paths are shown there and not
+  judged.
 - The scan capture run is zero-delay with every clock in phase, so it checks the capture logic
   and the clock gates but not capture timing, and its patterns are pseudo-random with no fault
   coverage. The activity runs start from a random two-state state.
-- The hand-off SDCs source the sign-off command's sdc.tcl for their port budgets' reference
-  pins, and the Liberty views model the func mode only.
+- A timing view cannot hold a `set_max_delay -ignore_clock_latency` bound, so the views give
+  the resets (core_rst_n up to 488 ps, trst_n up to 119 ps) and the scan ends in func more
+  recovery or setup slack than the netlist. The top's views are up to 8.3 ps pessimistic on
+  AXI4-Lite input setup with scan_en held at 0, for a reason not found (runs/2026-12-23_mode_views.rst).
+- OpenSTA reads the hand-off folder 0.3 to 3.9 ps away from the flow's timer in func and up
+  to 22.9 ps (optimistic) in the top's shift, with the same constraints, so only the flow's
+  timer meets the 1 ps aim (runs/2026-12-24_handoff_constraints.rst). OpenSTA also needs a copy
+  of the kit's clock-gate Liberty without the open-gate condition on its fall arc to time shift.
+  The hand-off has no SDC for the TT corner.
+- The scan description's flop order comes from the same chain tracer as the capture bench, and
+  the shift simulation checks only each chain's length and inversion.
 - The floorplan, grid, pin and ECO scripts are still kept per level, and so are the tree
   stage's checks of the hard blocks' clock pins.
 - The SRAM clock pins stay on the leaves that the tree builder gives them. The tree stage
