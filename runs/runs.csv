@@ -29,3 +29,5 @@ date,design,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizati
 2026-12-23,levanzo_mvm,c: scan inputs padded at the global-route repair,final,6.6,0.0,12.1,0,0,,,scratch; 1608 + 106 buffers; --only slack +2.4 ps SS / +10.3 ps FF; port skew 42.7 ps (limit 37.0)
 2026-12-23,levanzo_mvm,d: c with ECO margins 16 and 13.5 ps,final,14.1,0.0,14.6,0,0,9080,33.0,commit 6c1bd15 (reverted in 8aab9b9); --only slack +9.7 ps SS / +11.5 ps FF; port skew 42.6 ps (limit 37.0)
 2026-12-23,levanzo_mvm,e: d with the route stage's cells held while the scan buffers were legalised,final,-7.9,,11.9,0,0,,,scratch; 1531 + 87 buffers; eco3 read +12.9 ps before routing
+2026-12-24,mvm_partition,release 1.1: make signoff in a clean clone of 7fe87ff,signoff,14.5,0.0,13.3,0,0,,,SIGNOFF PASS 27 and --release 28; 31 DRC draws cover 114 of 154 windows
+2026-12-24,levanzo_mvm,release 1.1: make signoff in a clean clone of 7fe87ff,signoff,6.5,0.0,7.1,0,0,,,SIGNOFF PASS 28 and --release 29; GDS and DEF identical to release 1.0; 6 DRC draws cover 812 of 1539 windows
