@@ -19,3 +19,6 @@ export PNR_HOOKS
 
 # versions go into every stage's input hash
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) -version)
+
+# sets laypnr's timer to OpenSTA's delay model, for the hand-off check's model session
+TIMER_MODEL_HOOK := tools/timer_model.tcl
