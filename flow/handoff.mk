@@ -118,17 +118,17 @@ view-check: $(foreach level,$(LEVELS),$(mode_views_dir)/$($(level)_design)/done)
 # constraints and writes them out with the reference pins that its port
 # budgets picked, and the hand-off SDC is the committed text with those
 # pins filled in. The pins differ between the corners, so each corner has
-# its own file.
+# its own file, at each corner of the timing views.
 handoff_sdc_dir := $(BUILD)/handoff_sdc
 handoff_modes   := func shift bist
-handoff_corners := slow fast
+handoff_corners := slow typical fast
 HANDOFF_THREADS ?= 2
 
-handoff_libs = $(if $(filter top,$(1)),$(if $(filter slow,$(2)),$(top_libs),$(top_fast_libs)),$(libs_$(2)))
+handoff_libs = $(if $(filter top,$(1)),$(top_$(subst slow_,,$(2)_)libs),$(libs_$(2)))
 handoff_run  = $(let THREADS,$(HANDOFF_THREADS),$(PNR_RUN))
 handoff_sdcs = $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),\
                  $(handoff_sdc_dir)/$($(1)_design)/$($(1)_design)_$(mode)_$(corner).sdc))
-handoff_sdc_reads = flow/handoff_sdc.tcl flow/timing.tcl scripts/handoff_sdc.py $(call level_sdcs,$(1)) \
+handoff_sdc_reads = flow/handoff.mk flow/handoff_sdc.tcl flow/timing.tcl scripts/handoff_sdc.py $(call level_sdcs,$(1)) \
                     $(call final_product,$(1)) $(call final_spef,$(1)) $($(1)_block_views)
 
 define handoff_sdc_rules
@@ -144,7 +144,7 @@ $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),
 	  { tail -20 $(handoff_sdc_dir)/$($(1)_design)/flow_$(mode)_$(corner).log; exit 1; }
 	@cat $(handoff_sdc_dir)/$($(1)_design)/timing_$(mode)_$(corner).summary))
 	python3 scripts/handoff_sdc.py --design $($(1)_design) --sessions $(handoff_sdc_dir)/$($(1)_design) \
-	  --out $(handoff_sdc_dir)/$($(1)_design) --per-corner
+	  --out $(handoff_sdc_dir)/$($(1)_design) --corner slow --compare $(filter-out slow,$(handoff_corners)) --per-corner
 	@rm -f $(handoff_sdc_dir)/$($(1)_design)/$($(1)_design)_func.sdc $(handoff_sdc_dir)/$($(1)_design)/$($(1)_design)_shift.sdc \
 	  $(handoff_sdc_dir)/$($(1)_design)/$($(1)_design)_bist.sdc
 	@touch $$@
@@ -192,9 +192,9 @@ define handoff_check_rule
 .PHONY: $(1)-handoff-check
 $(1)-handoff-check:
 	python3 scripts/handoff_timing.py $(HANDOFF_CHECK_DIR)/$($(1)_design) --flow $(handoff_sdc_dir)/$($(1)_design) \
-	  --slow-libs "$(SLOW_LIBS)" --fast-libs "$(FAST_LIBS)" --lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  --slow-libs "$(SLOW_LIBS)" --typical-libs "$(TYPICAL_LIBS)" --fast-libs "$(FAST_LIBS)" --lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  $(addprefix --block ,$($(1)_handoff_blocks)) --flow-timer "$(handoff_timer)" \
-	  --out $(handoff_check_dir)/$($(1)_design) --jobs $(HANDOFF_JOBS)
+	  --timer-model $(TIMER_MODEL_HOOK) --out $(handoff_check_dir)/$($(1)_design) --jobs $(HANDOFF_JOBS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_check_rule,$(level))))
 

@@ -1,4 +1,5 @@
 set folder $::env(HANDOFF_DIR)
+set out [file rootname $::env(FIGURES)]
 set design $::env(DESIGN)
 
 set_thread_count $::env(THREADS)
@@ -13,6 +14,10 @@ link_design $design
 
 # the hand-off SDC resolves the budgets' reference pins, so it is read once
 read_sdc $::env(MODE_SDC)
+# a session with the timer's own models set as the comparison asks
+if {[info exists ::env(TIMER_MODEL)] && $::env(TIMER_MODEL) ne ""} {
+  source $::env(TIMER_MODEL)
+}
 set_propagated_clock [all_clocks]
 read_spef $folder/$design.spef
 
@@ -23,3 +28,6 @@ set figures [open $::env(FIGURES) w]
 puts $figures "setup [format %.4f [worst_slack -max]]"
 puts $figures "hold [format %.4f [worst_slack -min]]"
 close $figures
+
+source [file join [file dirname [info script]] handoff_endpoints.tcl]
+handoff_endpoint_figures $::env(FIGURES) $out.endpoints

@@ -125,3 +125,6 @@ puts $figures "unconstrained [expr {[llength $unconstrained] - $bounded}]"
 puts $figures "bounded $bounded"
 puts $figures "untimed_ports $untimed_ports"
 close $figures
+
+source [file join [file dirname [info script]] handoff_endpoints.tcl]
+handoff_endpoint_figures $::env(FIGURES) $out.endpoints

@@ -20,6 +20,7 @@ top-abstract: $(abstract_views) $(abstract_lef)
 # asynchronous set and reset stays usable here.
 top_libs      = $(SLOW_LIBS) $(abstract_dir)/$(part_design)_slow.lib
 top_fast_libs = $(FAST_LIBS) $(abstract_dir)/$(part_design)_fast.lib
+top_typical_libs = $(TYPICAL_LIBS) $(abstract_dir)/$(part_design)_typical.lib
 top_lefs      = $(MACRO_LEFS) $(abstract_lef)
 top_dont_use  = $(filter-out DFFASRHQN%,$(DONT_USE))
 top_env       = SLOW_LIBS="$(top_libs)" FAST_LIBS="$(top_fast_libs)" MACRO_LEFS="$(top_lefs)" \
