@@ -70,9 +70,9 @@ the final databases, constraints and scripts behind it. In the table, DESIGN is
        RC rules), one set for every corner
      - none
    * - constraints
-     - ``DESIGN_func.sdc``, ``DESIGN_shift.sdc``, ``DESIGN_bist.sdc``
+     - ``DESIGN_MODE_CORNER.sdc``, MODE ``func``, ``shift`` or ``bist``
      - the committed constraints of the mode, with each port budget's reference pin resolved
-       on the final database and SPEF
+       on the final database and SPEF at the corner
      - a derate of 10% on the fakeram cells
    * - scan chains
      - ``DESIGN.scan``
@@ -97,19 +97,24 @@ two writes (design review, DR-9).
 Constraints
 ~~~~~~~~~~~
 
-Each level has one SDC for each mode and corner, ``DESIGN_MODE_CORNER.sdc`` with CORNER ``slow``
-or ``fast``. It is the committed constraints of the mode with the common part read in, and every
-exception keeps its written reason. The port budgets count from the mean clock arrival at the
-registers, so each names as its reference pin the register clock pin that the timing of the final
-database and SPEF picked at that corner (``-reference_pin``). The pin differs between SS and FF,
-and at the top the SS pin would cost 14 ps of setup at FF, so each corner has its own file. The
-files source nothing, and are read once, after the netlist and before the SPEF, with
-``set_propagated_clock [all_clocks]`` on the built trees. ``make handoff-check`` reads each
-level's folder, with only the kit's Liberty and LEFs besides, in a fresh OpenSTA session and in a
-session of the flow's timer, in every mode at SS and FF. No endpoint is unconstrained in any
-of them. The figures below come from that run on the final layouts of release 1.1, beside the
-flow's final timing on the same SPEF and the sign-off run of release 1.1, which extracts the
-layout again.
+Each level has one SDC for each mode and corner, ``DESIGN_MODE_CORNER.sdc`` with CORNER ``slow``,
+``typical`` or ``fast``. It is the committed constraints of the mode with the common part read
+in, and every exception keeps its written reason. The port budgets count from the mean clock
+arrival at the registers, so each names as its reference pin the register clock pin that the
+timing of the final database and SPEF picked at that corner (``-reference_pin``). The pin
+differs between the corners, and at the top the SS pin would cost 14 ps of setup at FF, so each
+corner has its own file. The files source nothing, and are read once, after the netlist and
+before the SPEF, with ``set_propagated_clock [all_clocks]`` on the built trees. The SPEF is the
+router's extraction of the final layout, the one the flow's final timing reads.
+
+``make handoff-check`` reads each level's folder, with only the kit's Liberty and LEFs besides,
+in every mode at SS, TT and FF, in four sessions: OpenSTA with the hand-off SDC; OpenSTA with
+the constraints that the flow's timing applied (the two give the same slacks to 0.00 ps); the
+flow's timer, which gives the flow's final figures to 0.00 ps; and the flow's timer with its
+model of a gate's inputs set to OpenSTA's. No endpoint is unconstrained in any of them. The
+figures below come from that run on the final layouts of release 1.1 (runs record, OpenSTA
+against the flow's timer on the hand-off), beside the sign-off run of release 1.1, which
+extracts the layout again.
 
 .. list-table:: Worst setup and hold slack of the hand-off, in ps
    :header-rows: 1
@@ -118,6 +123,7 @@ layout again.
      - Mode
      - Corner
      - OpenSTA, hand-off folder
+     - flow's timer with OpenSTA's input model, hand-off folder
      - flow's timer, hand-off folder
      - flow's final timing
      - sign-off
@@ -125,13 +131,23 @@ layout again.
      - func and bist
      - SS
      - 10.5 / 35.2
+     - 10.5 / 35.2
      - 9.8 / 33.4
      - 9.8 / 33.4
      - 14.5 / 33.9
    * - mvm_partition
      - func and bist
+     - TT
+     - 123.4 / 22.9
+     - 123.3 / 22.9
+     - 123.0 / 22.9
+     - 123.0 / 22.9
+     - no TT run
+   * - mvm_partition
+     - func and bist
      - FF
      - 183.8 / 13.6
+     - 183.7 / 13.6
      - 183.5 / 13.6
      - 183.5 / 13.6
      - 185.5 / 13.3
@@ -139,13 +155,23 @@ layout again.
      - shift
      - SS
      - 4,825.8 / 35.2
+     - 4,825.7 / 35.2
      - 4,825.0 / 33.4
      - 4,825.0 / 33.4
      - 4,829.9 / 33.9
    * - mvm_partition
      - shift
+     - TT
+     - 4,938.2 / 22.9
+     - 4,938.2 / 22.9
+     - 4,937.9 / 22.9
+     - 4,937.9 / 22.9
+     - no TT run
+   * - mvm_partition
+     - shift
      - FF
      - 4,998.6 / 13.6
+     - 4,998.5 / 13.6
      - 4,998.3 / 13.6
      - 4,998.3 / 13.6
      - 5,000.3 / 13.3
@@ -153,13 +179,23 @@ layout again.
      - func and bist
      - SS
      - 7.9 / 17.2
+     - 7.8 / 17.3
      - 6.1 / 17.3
      - 6.1 / 17.3
      - 6.5 / 19.6
    * - levanzo_mvm
      - func and bist
+     - TT
+     - 105.9 / 14.0
+     - 105.9 / 14.0
+     - 101.2 / 14.0
+     - 101.2 / 14.0
+     - no TT run
+   * - levanzo_mvm
+     - func and bist
      - FF
      - 158.2 / 12.2
+     - 158.3 / 12.2
      - 154.3 / 12.2
      - 154.3 / 12.2
      - 156.4 / 7.1
@@ -169,22 +205,47 @@ layout again.
      - 517.4 / 17.2
      - 494.6 / 17.3
      - 494.6 / 17.3
+     - 494.6 / 17.3
      - 517.7 / 19.6
+   * - levanzo_mvm
+     - shift
+     - TT
+     - 587.3 / 14.0
+     - 571.8 / 14.0
+     - 571.8 / 14.0
+     - 571.8 / 14.0
+     - no TT run
    * - levanzo_mvm
      - shift
      - FF
      - 625.0 / 12.2
      - 613.5 / 12.2
      - 613.5 / 12.2
+     - 613.5 / 12.2
      - 624.9 / 7.1
-The flow's timer gives its final figures exactly from the hand-off folder. OpenSTA gives the
-same figures from the hand-off SDC as from the flow's applied constraints, and differs from the
-flow's timer by 0.3 to 3.9 ps in func and bist, by its own delay calculation, and by up to
-22.9 ps (optimistic) at the top in shift, on the path from the TAP's tdo register to tdo, whose
-reference register is clocked through a clock gate. There sign-off's own extraction and timer
-give 517.7 ps at SS, close to OpenSTA's 517.4 ps, so the flow's timer is the pessimistic one on
-that path. Sign-off's extraction reads less hold at the top (+7.1 ps at FF) than the flow's
-(+12.2 ps).
+
+OpenSTA does not give the flow's figures within 1 ps: it differs by 0.3 to 4.7 ps in func and
+bist and by up to 22.9 ps at the top in shift. The hand-off files are not the cause, since the
+flow's timer reads them exactly. The timers differ in three ways, which the check measures
+endpoint by endpoint:
+
+- The flow's timer times the inputs of a gate that carry one signal as switching together,
+  OpenSTA one at a time. With that set alike, the two agree within 0.15 ps on every worst slack
+  but the top's shift, their data arrivals from each register within 0.6 ps (1.15 ps on a
+  926 ps carry path at SS), and their capture clock arrivals within 0.4 ps. The flow's way
+  costs it 0 to 4.7 ps of worst slack.
+- For an output port's setup, the flow's timer counts the budget from the reference register's
+  early clock arrival, less the pessimism of the clock path shared with the launch, and OpenSTA
+  from the late arrival, with the sides swapped for hold. At the top's core clock the early and
+  late arrivals at SS are 82 ps apart, so OpenSTA gives output ports up to 73 ps more slack than
+  the flow at SS (41 ps at FF), and the top's shift worst path, the TAP's ``tdo`` output, 22.9 ps
+  more. Sign-off's timer reads it as OpenSTA does (517.7 ps).
+- On the TAP's half-cycle path from a rising launch to a falling capture, the flow's timer
+  credits 5.6 ps for the shared clock path and OpenSTA 9.8 ps.
+
+So the flow's figures are the pessimistic reading of these constraints, and a chip timer that
+takes the reference arrival as OpenSTA does will see more slack at the output ports than the
+flow did, not less.
 
 The kit's clock-gate cells (``ICG*``) carry a condition on their CLK to GCLK fall arc that makes
 OpenSTA disable the rise arc while SE is held at 1, so in the shift mode no rising edge passes a
@@ -296,8 +357,11 @@ Three differences exceed 2 ps:
   release against the bound given under Resets, from the netlist, and not from the view. The
   scan ends keep over 8.8 ns of slack in either.
 - The AXI4-Lite input setup in func and bist is up to 8.3 ps pessimistic in the view
-  (s_axi_wstrb[0], rising). It appears only with scan_en held at 0, and its cause was not
-  found. The error is on the safe side.
+  (s_axi_wstrb[0], rising). It appears only with scan_en held at 0. The flow's timer times
+  the inputs of a gate that carry one signal as switching together, and the view's model
+  keeps that pessimism on these inputs where the netlist's timing does not; with inputs timed
+  one at a time, as OpenSTA does, the bist view at SS equals the netlist there to 0.01 ps (runs
+  record, OpenSTA against the flow's timer on the hand-off). The error is on the safe side.
 
 Pins
 ----
@@ -645,7 +709,10 @@ Other points that were not established:
 - The per-level half-load ratio of the top's own cells (in the standard-cell power table)
   exceeds 58%, while the specification's limit, which binds the whole block, is met.
 - The timing views overstate the recovery slack of the resets, as given under Timing views of
-  the modes, and there is no hand-off SDC for the TT corner.
+  the modes.
+- OpenSTA reads the hand-off constraints up to 4.7 ps (func) and 22.9 ps (the top's shift)
+  away from the flow's timing, for the three reasons under Constraints; no reading of the
+  constraints in OpenSTA matches the flow's within 1 ps.
 - The sampled DRC has checked 114 of the partition's 154 windows in 31 draws and 812 of the
   top's 1,539 in six, 459 of the 675 that hold the band and channels, each draw without a
   marker beyond a stock block's classes (run record, DRC coverage by repeated sign-off draws).

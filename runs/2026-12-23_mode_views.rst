@@ -263,5 +263,7 @@ The views use the kit's typical fakeram Liberty at every corner, as the func vie
 comparison holds the inputs at zero transition and the outputs at the constraints' 5 fF, so
 it checks the tables at their first index only for the input transition. Other transitions
 and loads are interpolated in the view and were not compared. The cause of the AXI4-Lite
-difference was narrowed to the case analysis of scan_en but not found. The 1.98 ps by which
+difference was narrowed to the case analysis of scan_en but not found here; it was found later
+to be the flow's timer's model of a gate's inputs (run record, OpenSTA against the flow's timer
+on the hand-off, and the TT constraints). The 1.98 ps by which
 the view is optimistic for cmd_ready at TT was not examined.

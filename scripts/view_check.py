@@ -38,8 +38,11 @@ KNOWN = [
     ("levanzo_mvm", ("func", "bist"), "scan", "input", "setup", 0.0, 600.0, "clock insertion delay"),
     ("levanzo_mvm", ("func", "bist"), "scan", "output", "setup", -700.0, 0.0, "clock insertion delay"),
     ("levanzo_mvm", ("func", "shift", "bist"), "resets", "input", "setup", -1.0, 600.0, "clock insertion delay"),
-    # at scan_en 0 the AXI inputs' setup arcs come out up to 8.3 ps tighter than the netlist
-    ("levanzo_mvm", ("func", "bist"), "AXI4-Lite", "input", "setup", -10.0, 0.0, "scan_en 0 setup arcs"),
+    # at scan_en 0 the AXI inputs' setup arcs come out up to 8.3 ps tighter than the netlist:
+    # the flow's timer times inputs of a gate that carry one signal as switching together, and
+    # does so in the view but not in the netlist there; with inputs one at a time in both, the
+    # bist view at SS equals the netlist on s_axi_wstrb[0] to 0.01 ps
+    ("levanzo_mvm", ("func", "bist"), "AXI4-Lite", "input", "setup", -10.0, 0.0, "joint inputs in the view at scan_en 0"),
 ]
 
 CORNERS = ["slow", "typical", "fast"]

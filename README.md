@@ -62,7 +62,7 @@ integration notes for the chip team are in doc/integration.rst.
 | Mutants caught | 85% over all modules, 70% in control | top 28/30 and 18/20, partition 27/30 and 18/20 | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | CI time | about 30 minutes | 26 min 41 s (commit 2d90db7) | `.ci/run` in a fresh clone |
-| Hand-off constraints | stand alone, every endpoint constrained | no file sourced; the flow's timer on the hand-off folder gives its final timing to 0.00 ps, OpenSTA leaves no endpoint unconstrained in any mode | `make handoff-check` |
+| Hand-off constraints | stand alone, every endpoint constrained | no file sourced, one per mode at SS, TT and FF; the flow's timer on the hand-off folder gives its final timing to 0.00 ps; OpenSTA leaves no endpoint unconstrained, and with the flow's timer set to its input model agrees within 0.15 ps on every worst slack but the top's shift (Known weaknesses) | `make handoff-check` (runs/2026-12-24_timer_comparison.rst) |
 | Timing views of every mode | match the netlist | within 2.0 ps per port group, but for the resets, the scan ends in func and 8.3 ps on AXI4-Lite (Known weaknesses) | `make view-check` |
 | Skew the chip may add, axi_clk to core_clk | established | axi_clk at most 59.5 ps early or 77.5 ps late | `make flat-timing` |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every project check passed, and at the release bars | `make signoff` of commit 7fe87ff, `signoff run --release` |
@@ -177,12 +177,17 @@ GDS to the same bytes as this checkout's build.
 - A timing view cannot hold a `set_max_delay -ignore_clock_latency` bound, so the views give
   the resets (core_rst_n up to 488 ps, trst_n up to 119 ps) and the scan ends in func more
   recovery or setup slack than the netlist. The top's views are up to 8.3 ps pessimistic on
-  AXI4-Lite input setup with scan_en held at 0, for a reason not found (runs/2026-12-23_mode_views.rst).
-- OpenSTA reads the hand-off folder 0.3 to 3.9 ps away from the flow's timer in func and up
-  to 22.9 ps (optimistic) in the top's shift, with the same constraints, so only the flow's
-  timer meets the 1 ps aim (runs/2026-12-24_handoff_constraints.rst). OpenSTA also needs a copy
-  of the kit's clock-gate Liberty without the open-gate condition on its fall arc to time shift.
-  The hand-off has no SDC for the TT corner.
+  AXI4-Lite input setup with scan_en held at 0: the view keeps the flow's timer's joint-input
+  pessimism there where the netlist's timing does not (runs/2026-12-24_timer_comparison.rst).
+- OpenSTA reads the hand-off folder 0.3 to 4.7 ps away from the flow's timing in func and up
+  to 22.9 ps in the top's shift, so the 1 ps aim is met by the flow's timer alone. The files are
+  not the cause: the flow's timer times a gate's inputs that carry one signal as switching
+  together (all of the func difference), takes an output budget's reference arrival from the
+  other side of the clock than OpenSTA (OpenSTA gives output ports up to 73 ps more slack at the
+  top at SS, and the top's shift worst path 22.9 ps), and credits a shared clock path between
+  unlike edges differently (4.2 ps on the TAP's half-cycle path), which was not traced
+  (runs/2026-12-24_timer_comparison.rst). OpenSTA also needs a copy of the kit's clock-gate
+  Liberty without the open-gate condition on its fall arc to time shift.
 - The scan description's flop order comes from the same chain tracer as the capture bench, and
   the shift simulation checks only each chain's length and inversion.
 - The floorplan, grid, pin and ECO scripts are still kept per level, and so are the tree
