@@ -22,7 +22,12 @@ project check, the new hand-off, view and BIST fail-map checks among them, and g
 PASS at `mvm_partition` (27 checks) and at `levanzo_mvm` (28 checks), ending `make signoff:
 every step passed`. `signoff run --release` then gave SIGNOFF PASS at both levels on that
 build (runs/2026-12-24_release_1.1.rst). The commits after 7fe87ff add records, documents
-and the reader of the DRC draws' windows, none of which make signoff reads. The final GDS and DEF of both levels are
+and the reader of the DRC draws' windows, and change the hand-off: each level's folder now also
+has the TT constraints, and `make handoff-check` times every mode at SS, TT and FF and compares
+OpenSTA with the flow's timer endpoint by endpoint (runs/2026-12-24_timer_comparison.rst;
+`make handoff` and `make handoff-check` passed at commit 5858bc0 on the build of this checkout,
+whose layouts are release 1.1's). The layouts, and every other step of make signoff, are
+unchanged. The final GDS and DEF of both levels are
 byte-identical to those of release 1.0 (commit 1094c96, rebuilt for the comparison):
 
 | File | sha256 |
