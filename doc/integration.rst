@@ -713,6 +713,6 @@ Other points that were not established:
 - OpenSTA reads the hand-off constraints up to 4.7 ps (func) and 22.9 ps (the top's shift)
   away from the flow's timing, for the three reasons under Constraints; no reading of the
   constraints in OpenSTA matches the flow's within 1 ps.
-- The sampled DRC has checked 114 of the partition's 154 windows in 31 draws and 812 of the
-  top's 1,539 in six, 459 of the 675 that hold the band and channels, each draw without a
+- The sampled DRC has checked 140 of the partition's 154 windows in 109 draws (the 14 left lie
+  mostly under the SRAMs) and 812 of the top's 1,539 in six, 459 of the 675 that hold the band and channels, each draw without a
   marker beyond a stock block's classes (run record, DRC coverage by repeated sign-off draws).

@@ -245,11 +245,70 @@ via enclosures under the supply straps, as in the default draw::
      - 0
      - 114
 
-After 31 draws (the default and seeds 1 to 30) the union is 114 of 154 windows (74.0%), short
+After 31 draws (the default and seeds 1 to 30) the union was 114 of 154 windows (74.0%), short
 of the 139 (90%) aimed at. The draw favours windows that hold more signal wires, so the windows
 over the SRAM macros, which hold few, are seldom drawn. Of the last 17 draws, 11 added no window
-and none more than three, so 90% was not within reach of further draws in this session, and the
-loop was stopped after seed 30.
+and none more than three, and the loop was stopped after seed 30 in the session of release 1.1.
+
+Further draws
+~~~~~~~~~~~~~
+
+In the next session the draws went on, four loops of three threads side by side and later a
+fifth, each draw as above: seeds 31 to 98 and 101 (each loop ended on the seed it was running
+when the union passed 90%) and 1001 to 1009, 78 draws. Every one passed with no marker outside
+the stock classes. In seed order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds
+     - Draws
+     - Stock markers
+     - Time (min)
+     - New windows
+     - Union after
+   * - 31 to 50
+     - 20
+     - 33,946 to 36,636
+     - 6.8 to 8.2
+     - 12
+     - 126
+   * - 51 to 70
+     - 20
+     - 33,573 to 36,790
+     - 7.3 to 8.5
+     - 8
+     - 134
+   * - 71 to 90
+     - 20
+     - 33,684 to 37,397
+     - 6.7 to 8.8
+     - 3
+     - 137
+   * - 91 to 98, 101
+     - 9
+     - 33,728 to 37,632
+     - 6.9 to 7.9
+     - 3
+     - 140
+   * - 1001 to 1009
+     - 9
+     - 34,865 to 37,204
+     - 7.0 to 8.4
+     - 0
+     - 140
+
+The 109 draws were read again together by the committed script::
+
+    python3 scripts/drc_windows.py -j 3 build/drc/mvm_partition_default build/drc/mvm_partition_seed* \
+        --csv build/drc/windows_part.csv
+    mvm_partition: 109 runs, 140 of 154 windows checked (90.9%)
+
+The 14 windows never drawn each lie 87% to 100% under the SRAMs (taken from the macros'
+placements in the final DEF and the fakeram LEF sizes): columns and rows (0, 5), (0, 6),
+(0, 8), (1, 5), (4, 0), (6, 4), (7, 7), (8, 3), (8, 5), (8, 7), (12, 7), (13, 3), (13, 7) and
+(13, 9), counted from the south-west. Of the 67 windows at least half under an SRAM, 53 were
+checked; every window less than half under one was checked.
 
 Top
 ---
@@ -334,8 +393,10 @@ than a window, so most channel area lies in windows that are partly over a parti
 Not covered
 -----------
 
-The partition's union stayed at 74.0% against the 90% aimed at, and 40 of its windows, mostly
-over the SRAMs, were never checked. At the top, 216 windows of the band and channels and 511
-over the partitions were not checked in any draw. The windows of each draw are in
-``build/drc/windows.csv``. The cut rule rests on the margin of 0.6 um and on one tap cell per
+The partition's union is 90.9% after 109 draws; its 14 windows never checked lie mostly under
+the SRAMs, whose layout the GDS does not hold (pins only), so what they would check is the
+supply straps and the wires over the macros. At the top, 216 windows of the band and channels
+and 511 over the partitions were not checked in any draw. The windows of each draw are in
+``build/drc/windows.csv`` (release 1.1's session, both levels) and
+``build/drc/windows_part.csv`` (all 109 partition draws). The cut rule rests on the margin of 0.6 um and on one tap cell per
 cut, and a change of either in the sign-off command makes the script fail rather than guess.
