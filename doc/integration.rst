@@ -714,5 +714,5 @@ Other points that were not established:
   away from the flow's timing, for the three reasons under Constraints; no reading of the
   constraints in OpenSTA matches the flow's within 1 ps.
 - The sampled DRC has checked 140 of the partition's 154 windows in 109 draws (the 14 left lie
-  mostly under the SRAMs) and 812 of the top's 1,539 in six, 459 of the 675 that hold the band and channels, each draw without a
-  marker beyond a stock block's classes (run record, DRC coverage by repeated sign-off draws).
+  mostly under the SRAMs) and 951 of the top's 1,539 in eight, 503 of the 675 that hold the
+  band and channels, each draw without a marker beyond a stock block's classes (run record, DRC coverage by repeated sign-off draws).

@@ -313,7 +313,7 @@ checked; every window less than half under one was checked.
 Top
 ---
 
-All six draws passed with no marker outside the stock classes, in 17 stock rules (in the
+All eight draws passed with no marker outside the stock classes, in 17 stock rules (in the
 default draw 237,726 of 475,795 are V7.M8.AUX.2). The M4.S.2 and M4.W.3 markers of the third
 whole top run of release 1.0's closure were not seen. Each draw took 48 to 50 minutes at three
 threads.
@@ -363,6 +363,26 @@ threads.
      - 50.4
      - 64
      - 812
+   * - seed 6 (next session)
+     - PASS
+     - 494,656
+     - 50.6
+     - 71
+     - 883
+   * - seed 7 (next session)
+     - PASS
+     - 485,312
+     - 52.9
+     - 68
+     - 951
+
+Seeds 6 and 7 ran in the next session beside the partition's draws and a make signoff, and the
+eight draws were read again together::
+
+    python3 scripts/drc_windows.py -j 4 build/drc/levanzo_mvm_default build/drc/levanzo_mvm_seed{1..7} \
+        --def build/levanzo_mvm/final/final.def --block-lef build/mvm_partition/abstract/mvm_partition.lef \
+        --csv build/drc/windows_top.csv
+    levanzo_mvm: 8 runs, 951 of 1539 windows checked (61.8%)
 
 A window counts as band or channel if any part of it lies outside every partition instance,
 taken from the placements in the top's final DEF. The column channels are 6.8 um wide, narrower
@@ -374,29 +394,37 @@ than a window, so most channel area lies in windows that are partly over a parti
    * - Windows
      - Die
      - Checked in the six draws
+     - Checked in the eight draws
    * - wholly over a partition
      - 864
      - 353
+     - 448
    * - partly over a partition
      - 368
      - 183
+     - 216
    * - clear of every partition
      - 307
      - 276
+     - 287
    * - band and channels (the two rows above)
      - 675
      - 459 (68.0%)
+     - 503 (74.5%)
    * - whole die
      - 1,539
      - 812 (52.8%)
+     - 951 (61.8%)
 
 Not covered
 -----------
 
 The partition's union is 90.9% after 109 draws; its 14 windows never checked lie mostly under
 the SRAMs, whose layout the GDS does not hold (pins only), so what they would check is the
-supply straps and the wires over the macros. At the top, 216 windows of the band and channels
-and 511 over the partitions were not checked in any draw. The windows of each draw are in
-``build/drc/windows.csv`` (release 1.1's session, both levels) and
-``build/drc/windows_part.csv`` (all 109 partition draws). The cut rule rests on the margin of 0.6 um and on one tap cell per
+supply straps and the wires over the macros. At the top, after eight draws, 172 windows of the band
+and channels and 416 wholly over the partitions were not checked in any draw (each partition's
+own draws cover the inside of its copies, which are the same cell). The windows of each draw are in
+``build/drc/windows.csv`` (release 1.1's session, both levels),
+``build/drc/windows_part.csv`` (all 109 partition draws) and ``build/drc/windows_top.csv`` (all
+eight top draws). The cut rule rests on the margin of 0.6 um and on one tap cell per
 cut, and a change of either in the sign-off command makes the script fail rather than guess.

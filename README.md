@@ -39,7 +39,7 @@ byte-identical to those of release 1.0 (commit 1094c96, rebuilt for the comparis
 
 The figures below come from that `make signoff` run unless the row says otherwise. Open:
 the top's hold at FF is +7.1 ps against the +10.7 ps it meant to keep, DRC has checked
-90.9% of the partition but 53% of the top, and OpenSTA reads the hand-off up to 22.9 ps away
+90.9% of the partition but 62% of the top, and OpenSTA reads the hand-off up to 22.9 ps away
 from the flow's timing (Known weaknesses). RTL freeze is declared (runs/2026-12-23_rtl_freeze.rst). The
 integration notes for the chip team are in doc/integration.rst.
 
@@ -60,7 +60,7 @@ integration notes for the chip team are in doc/integration.rst.
 | Idle and half-load standard-cell power | at most 15% and 58% of full load | 3.1% and 53.4% (253.3 mW full) | `make check-power` |
 | Static drop, sign-off, full load | 2.0% at the top | partition 0.19%, top 1.75% VDD and 1.87% VSS | sign-off ir |
 | Static drop at 1.25 x full load | 3% in all (0.5% partition, 2.5% top) | partition 0.37%, top 1.74% (own table) | `make check-ir` |
-| DRC | no marker beyond a stock block's classes | 0 on every draw: partition 109 draws covering 140 of 154 windows (90.9%), top 6 draws covering 812 of 1,539 (68% of the band and channels) | sign-off drc, runs/2026-12-24_drc_coverage.rst |
+| DRC | no marker beyond a stock block's classes | 0 on every draw: partition 109 draws covering 140 of 154 windows (90.9%), top 8 draws covering 951 of 1,539 (74.5% of the band and channels) | sign-off drc, runs/2026-12-24_drc_coverage.rst |
 | Scan chains | at most 500 flops, one clock each | 16 of 255 a partition, 160 at the top | `make scan-shift` |
 | Scan capture | every clock gate transparent in capture | 43,290 flops, 0 mismatches, 99 of 99 gates exercised | `make scan-capture` |
 | Memory BIST through the TAP | every macro, final netlist | 80 of 80 pass; a stuck bit in each of the 80 SRAMs sets its own fail bit alone (RTL), one SRAM a partition on the netlists | `make gls-bist`, `make bist-map`, `make bist-map-gls` |
@@ -165,8 +165,8 @@ GDS to the same bytes as this checkout's build.
 - The partition's 0.608 um M6 pins keep pdngen's 288 nm V5 cuts, so V5.M6.AUX.2 (a V5 as wide
   as its M6) marks about 15,000 places a draw against 4,850 with the kit's pins. Stock blocks
   break the rule too, and sign-off does not judge it.
-- The sampled DRC has seen 140 of the partition's 154 windows in 109 draws (90.9%) and 812 of
-  the top's 1,539 in six (459 of the 675 in the band and channels). The draw favours windows
+- The sampled DRC has seen 140 of the partition's 154 windows in 109 draws (90.9%) and 951 of
+  the top's 1,539 in eight (503 of the 675 in the band and channels). The draw favours windows
   with more signal wires, so those over the SRAMs are rarely drawn: the 14 partition windows
   never drawn each lie 87% or more under an SRAM (runs/2026-12-24_drc_coverage.rst).
 - The partial clear of CTRL by an asynchronous axi_rst_n cannot be shown in simulation. The fix
