@@ -315,7 +315,7 @@ Top
 
 All eight draws passed with no marker outside the stock classes, in 17 stock rules (in the
 default draw 237,726 of 475,795 are V7.M8.AUX.2). The M4.S.2 and M4.W.3 markers of the third
-whole top run of release 1.0's closure were not seen. Each draw took 48 to 50 minutes at three
+whole top run of release 1.0's closure were not seen. Each draw took 48 to 53 minutes at three
 threads.
 
 .. list-table::
