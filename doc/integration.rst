@@ -113,8 +113,8 @@ the constraints that the flow's timing applied (the two give the same slacks to 
 flow's timer, which gives the flow's final figures to 0.00 ps; and the flow's timer with its
 model of a gate's inputs set to OpenSTA's. No endpoint is unconstrained in any of them. The
 figures below come from that run on the final layouts of release 1.1 (runs record, OpenSTA
-against the flow's timer on the hand-off), beside the sign-off run of release 1.1, which
-extracts the layout again.
+against the flow's timer on the hand-off), beside the sign-off run of release 1.1 (SS and FF) and of the make signoff
+of commit d67d592 (TT, the same layout), which extracts the layout again.
 
 .. list-table:: Worst setup and hold slack of the hand-off, in ps
    :header-rows: 1
@@ -142,7 +142,7 @@ extracts the layout again.
      - 123.3 / 22.9
      - 123.0 / 22.9
      - 123.0 / 22.9
-     - no TT run
+     - 125.2 / 22.7
    * - mvm_partition
      - func and bist
      - FF
@@ -166,7 +166,7 @@ extracts the layout again.
      - 4,938.2 / 22.9
      - 4,937.9 / 22.9
      - 4,937.9 / 22.9
-     - no TT run
+     - 4,940.0 / 22.7
    * - mvm_partition
      - shift
      - FF
@@ -190,7 +190,7 @@ extracts the layout again.
      - 105.9 / 14.0
      - 101.2 / 14.0
      - 101.2 / 14.0
-     - no TT run
+     - 105.1 / 19.7
    * - levanzo_mvm
      - func and bist
      - FF
@@ -214,7 +214,7 @@ extracts the layout again.
      - 571.8 / 14.0
      - 571.8 / 14.0
      - 571.8 / 14.0
-     - no TT run
+     - 587.3 / 19.7
    * - levanzo_mvm
      - shift
      - FF

@@ -219,5 +219,6 @@ Not covered
 -----------
 
 The credit of item 3 could not be traced in the flow's timer. The port slack figures are the
-largest over the ports, not a check of each port's budget in OpenSTA. Sign-off has no TT run,
-so the TT rows have no sign-off figure.
+largest over the ports, not a check of each port's budget in OpenSTA. Sign-off's TT figures,
+from the whole runs of the make signoff of commit d67d592 (run record, make signoff after
+release 1.1), are given in the integration notes beside these.

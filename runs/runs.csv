@@ -33,3 +33,5 @@ date,design,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizati
 2026-12-24,levanzo_mvm,release 1.1: make signoff in a clean clone of 7fe87ff,signoff,6.5,0.0,7.1,0,0,,,SIGNOFF PASS 28 and --release 29; GDS and DEF identical to release 1.0; 6 DRC draws cover 812 of 1539 windows
 2026-12-24,mvm_partition,DRC draws: seeds 31 to 98 and 101 and 1001 to 1009 on the release 1.1 layout,drc,,,,,0,,,78 draws each PASS; union of 109 draws 140 of 154 windows (90.9%)
 2026-12-24,levanzo_mvm,DRC draws: seeds 6 and 7 on the release 1.1 layout,drc,,,,,0,,,both PASS; union of 8 draws 951 of 1539 windows (61.8%) and 503 of 675 in the band and channels
+2026-12-24,mvm_partition,make signoff in a clean clone of d67d592,signoff,14.5,0.0,13.3,0,0,,,SIGNOFF PASS 27; every step passed; 129 min for both levels
+2026-12-24,levanzo_mvm,make signoff in a clean clone of d67d592,signoff,6.5,0.0,7.1,0,0,,,SIGNOFF PASS 28; layouts and hand-off sums as in the main checkout

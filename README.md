@@ -24,10 +24,11 @@ every step passed`. `signoff run --release` then gave SIGNOFF PASS at both level
 build (runs/2026-12-24_release_1.1.rst). The commits after 7fe87ff add records, documents
 and the reader of the DRC draws' windows, and change the hand-off: each level's folder now also
 has the TT constraints, and `make handoff-check` times every mode at SS, TT and FF and compares
-OpenSTA with the flow's timer endpoint by endpoint (runs/2026-12-24_timer_comparison.rst;
-`make handoff` and `make handoff-check` passed at commit 5858bc0 on the build of this checkout,
-whose layouts are release 1.1's). The layouts, and every other step of make signoff, are
-unchanged. The final GDS and DEF of both levels are
+OpenSTA with the flow's timer endpoint by endpoint (runs/2026-12-24_timer_comparison.rst). The
+layouts, and every other step of make signoff, are unchanged. `make signoff` in a fresh clone
+of commit d67d592 with an empty build folder passed again, every step and SIGNOFF PASS at both
+levels, in 129 minutes, with the same figures and layout sums
+(runs/2026-12-24_make_signoff_after_1.1.rst). The final GDS and DEF of both levels are
 byte-identical to those of release 1.0 (commit 1094c96, rebuilt for the comparison):
 
 | File | sha256 |
@@ -71,7 +72,7 @@ integration notes for the chip team are in doc/integration.rst.
 | Hand-off constraints | stand alone, every endpoint constrained | no file sourced, one per mode at SS, TT and FF; the flow's timer on the hand-off folder gives its final timing to 0.00 ps; OpenSTA leaves no endpoint unconstrained, and with the flow's timer set to its input model agrees within 0.15 ps on every worst slack but the top's shift (Known weaknesses) | `make handoff-check` (runs/2026-12-24_timer_comparison.rst) |
 | Timing views of every mode | match the netlist | within 2.0 ps per port group, but for the resets, the scan ends in func and 8.3 ps on AXI4-Lite (Known weaknesses) | `make view-check` |
 | Skew the chip may add, axi_clk to core_clk | established | axi_clk at most 59.5 ps early or 77.5 ps late | `make flat-timing` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every project check passed, and at the release bars | `make signoff` of commit 7fe87ff, `signoff run --release` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every project check passed, and at the release bars | `make signoff` of commits 7fe87ff and d67d592, `signoff run --release` of 7fe87ff |
 
 signoff/pending is empty. The run records in runs/ say what failed and what went unchecked.
 Power and drop figures rest on the typical-only fakeram
