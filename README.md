@@ -38,7 +38,7 @@ byte-identical to those of release 1.0 (commit 1094c96, rebuilt for the comparis
 | levanzo_mvm final GDS | `648fd5e0ff401d8e109593ca935a864efadbbbd45dad0c0fed01e8824c236c46` |
 | levanzo_mvm final DEF | `39aaba3cf8aaf3e60429985443ebdc3f0ca77109d17f6ce9bb3bb44eb4c5ab6e` |
 
-The figures below come from that `make signoff` run unless the row says otherwise. Open:
+The figures below come from the make signoff runs of 7fe87ff and d67d592, which agree, unless the row says otherwise. Open:
 the top's hold at FF is +7.1 ps against the +10.7 ps it meant to keep, DRC has checked
 90.9% of the partition but 62% of the top, and OpenSTA reads the hand-off up to 22.9 ps away
 from the flow's timing (Known weaknesses). RTL freeze is declared (runs/2026-12-23_rtl_freeze.rst). The
