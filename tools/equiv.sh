@@ -22,8 +22,9 @@ for file in $RTL; do
 done
 
 # eqcheck refuses a path through a symbolic link, and inputs in its own folder
-mkdir -p "build/equiv/$design" || fail "cannot make build/equiv/$design"
-work=$(realpath "build/equiv/$design")
+base=${EQUIV_DIR:-build/equiv}
+mkdir -p "$base/$design" || fail "cannot make $base/$design"
+work=$(realpath "$base/$design")
 rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/run.log" "$work/from_db.v"
 mkdir -p "$work/in"
 

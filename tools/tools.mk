@@ -22,3 +22,6 @@ TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) -version)
 
 # sets laypnr's timer to OpenSTA's delay model, for the hand-off check's model session
 TIMER_MODEL_HOOK := tools/timer_model.tcl
+
+# instances that laypnr's router left without pin access, from a route log
+ROUTE_BLOCKED := tools/route_blocked.sh
