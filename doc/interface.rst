@@ -380,9 +380,27 @@ clock edge during the read.
      - RO
      - L, G
      - [7:0] L, [15:8] G
+   * - 0x20
+     - SAT_COMMANDS
+     - RO
+     - 0
+     - [9:0] commands of the last completed frame that sat16 clipped, 0 to 512 (release 1.2)
 
 Unused bits read as 0. The reset column applies to CTRL after axi_rst_n and to the others
 after core_rst_n. A frame is in progress from its boundary until it is complete.
+
+A command c[r] is clipped when rnd(sum, cmd_shift) lies above 32767 or below -32768, so a value
+that lands exactly on a rail is not clipped. Every frame has 512 commands, in two-sensor mode
+too, and a cmd_shift of 44 or more clips none. SAT_COMMANDS changes at the core clock edge at
+which FRAMES counts the frame, and at no other edge except a core reset, which clears it. A
+frame that a BIST hold abandons is not counted in FRAMES and leaves SAT_COMMANDS at the value of
+the last completed frame. A read whose data is sampled at the edge of the update returns the old
+values of both registers. Software that reads FRAMES, SAT_COMMANDS and FRAMES again, and sees
+the same count twice with no core reset between the reads, therefore holds the count of clipped
+commands of that frame.
+
+SAT_COMMANDS was added to release 1.2 as an engineering change on the routed layout of release
+1.1. In release 1.1 the address 0x20 is unused and a read of it answers SLVERR.
 
 Access rules:
 
@@ -392,7 +410,7 @@ Access rules:
 - A read is accepted when s_axi_arvalid is 1 and no read response is pending. s_axi_rvalid
   follows in the next cycle and holds until s_axi_rready.
 - Byte strobes apply to CTRL. A write to any other address has no effect and answers SLVERR
-  (2'b10). A read of an address above 0x1C answers SLVERR with data 0. Every other response
+  (2'b10). A read of an address above 0x20 answers SLVERR with data 0. Every other response
   is OKAY.
 - A read and a write accepted in the same cycle at the same address return the value from
   before the write.

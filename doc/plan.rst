@@ -454,3 +454,108 @@ forward pipeline (three stages), the partition's pipeline from a row group's las
 first partial sum (eight cycles), the hand-off of the last group's eight rows, the return
 pipeline (two stages), the reduction tree, rounding, saturation and the output register. The
 workload run measures 18,971 cycles at L = 14, 27 above 512 G, against the bound of 19,008.
+
+Release 1.2 engineering change
+------------------------------
+
+Release 1.2 adds the read-only register SAT_COMMANDS (0x20) to release 1.1 as a functional
+engineering change on the top's routed database. The partition does not change. The frozen RTL,
+model and benches of release 1.1 stay as they are, so that make still rebuilds its layouts byte
+for byte, and the change is a set of patches in ``eco/`` that make applies to a copy of them.
+
+RTL change
+~~~~~~~~~~
+
+reduce_out flags a command as clipped when the shifted sum (``shifted_q``) lies outside the
+16-bit range, counts the clipped commands of the frame in ``sat_count_q`` and keeps the count
+of each completed frame in ``sat_commands_q``. Both are ten bits wide. The kept count loads at
+the frame's last command when the sequencer's ``frame_active`` is 1, which is the condition on
+which frame_seq counts FRAMES, so both registers change at the same edge. The running count
+returns to 0 at every frame's last command and at a core reset. A frame that a BIST hold
+abandons is never counted, and the hold lasts until the next core reset. axi_regs reads
+``sat_commands_q`` at 0x20 and moves the SLVERR boundary of reads from 0x1C to 0x20. Writes
+already answer SLVERR at every address but 0x00.
+
+Cells
+~~~~~
+
+Synthesis of the patched top gives 25,066 cells against release 1.1's 24,685, with 20 more
+registers. In that netlist the fan-in of the 20 new registers holds 86 gates, 53 of which serve
+only them, and the fan-in of the ten low read data bits and the response bit grows from 82 to 88
+gates of its own. On the frozen layout the change can share no existing gate, since none is
+named, so it is mapped alone (``eco/sat_commands_patch.sv``) from the outputs of the existing
+registers and ports that it reads: 104 gates and 20 flops, which become SDFHx1 scan flops.
+``scripts/eco_cone.py`` counts the fan-in of the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Place
+   * - clip detector (bits 47 to 15 of ``shifted_q`` unequal), last-command decode from
+       ``index_q``, running count and kept count
+     - 20 flops and about 90 gates
+     - middle fence, beside ``shifted_q`` and ``index_q``
+   * - 0x20 read select and the AND-OR ahead of ``rdata_q[9:0]`` and ``rresp_q[1]``
+     - about 15 gates
+     - control fence, beside the read data flops
+   * - repeaters of the ten kept-count bits across the band
+     - 35 to 50 planned
+     - band, between the fences
+   * - hold buffers of new or changed ends
+     - up to 10 planned
+     - beside their ends
+
+The kept count crosses the band from the middle fence to the control fence, as FRAMES and
+CMD_BEATS do. The fences' centres lie about 190 um apart, but the read data flops stand at x =
+17 to 60 um and the middle fence's registers at x = 272 to 274 um, so each bit runs 229 to 272
+um. In release 1.1 FRAMES and CMD_BEATS carry 20 and 29 repeaters on their ten low bits. The
+change repairs its new nets with a 60 um longest unbuffered wire, so that no x1 flop drives the
+band alone, which takes three repeaters on five of the bits and four on the other five, 35 in
+all at least.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The new flops sit behind the reduction's unit gate (``u_reduce_out.u_reduce_gate``), whose
+enable already holds ``valid_shifted_q`` and the core reset, so it is open at every edge at
+which either count changes. Their clock pins join the leaf that clocks ``valid_shifted_q``, a
+BUFx8 with 11 sinks in release 1.1 (31 after the change), so that they share the arrival of
+the registers whose outputs they read. They form one run of 20 flops ahead of
+``valid_shifted_q`` in core_clk chain 144, which grows from 355 to 375 flops, in the order of
+a walk from the previous flop's place. A new cell is placed only where its pins can be reached
+past the held wires: where the router finds a pin without access, the place is kept free and
+the stage runs again. The ECO stage writes its own stitch report, which the
+scan benches and the scan description of release 1.2 read.
+
+Rerouted nets
+~~~~~~~~~~~~~
+
+Every net that gains or loses a pin is routed again, and no other. The plan counts 192:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+   * - existing register outputs that the patch reads: ``shifted_q[47:15]``, ``index_q``,
+       ``valid_shifted_q``, the reduction's ``reset_q``, ``frame_active_q``, the synchronized
+       AXI reset and ``read_ready_q``
+     - 47
+   * - ``s_axi_arvalid`` and ``s_axi_araddr[7:2]``, where they reach the logic after their port
+       and hold buffers
+     - 7
+   * - the old next-state nets of ``rdata_q[9:0]`` and ``rresp_q[1]``, and their new ones
+     - 22
+   * - the clock leaf of ``valid_shifted_q``, its scan enable net and the scan input net ahead of
+       it
+     - 3
+   * - the patch's own nets
+     - 113
+
+Each repeater or hold buffer adds one net, so the plan allows 227 to 252 rerouted nets, 159
+to 184 cells added and no cell of release 1.1 moved, resized or removed apart from the fill
+cells under the new cells. Repair may size the new cells up or take out some of its own. The changed nets route on M2 to M6, so M7 to M9 keep release 1.1's
+wires and vias. Every new or changed end keeps 14 ps of hold at the fast corner in the flow's
+extraction, and setup at the slow corner keeps 20 ps at placement.
