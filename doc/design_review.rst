@@ -5,7 +5,9 @@ The plan was reviewed twice against the requirements before design work, by work
 cases through it. Each row gives the failing case, its severity, the fix now in the design or
 the reason for none, and the testbench run, assertion or flow run that covers it. Runs are
 named as the testbench names them (``+test=NAME``). Rows CL-1 to CL-3 are findings of the
-sign-off runs after RTL freeze, of which the first two changed the layout.
+sign-off runs after RTL freeze, of which the first two changed the layout. Rows EC-1 to EC-8
+are the review of the release 1.2 change (SAT_COMMANDS) before its first sign-off run: EC-1 to
+EC-5 were raised against the change's brief, and EC-6 to EC-8 by a review of the written plan.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +167,65 @@ sign-off runs after RTL freeze, of which the first two changed the layout.
        lengthened the slope port gate's output route, and port skew failed (42.6 ps against
        37.0 ps). The layout of the closure stands, with hold above zero.
      - slack and clocks of the top's --only runs (runs/2026-12-23_hold_margin.rst)
+   * - EC-1
+     - The flow's timing ECO rounds, reused for the change, repair every endpoint and trim hold
+       buffers anywhere: in release 1.1 such a round moved or removed 267 hold buffers and
+       routed 6,662 nets again.
+     - serious
+     - The change is a stage of its own. Every cell and net of release 1.1 is held, repair acts
+       on the new cells and nets alone, and the stage stops if a held cell moved or changed.
+     - frozen placement and the goals cells_removed, cells_moved and cells_resized of the
+       change's sign-off run
+   * - EC-2
+     - The ten kept-count bits cross about 230 to 270 um of band. Driven by an x1 flop, such a
+       net reaches 400 to 470 ps of transition at SS against the 320 ps limit.
+     - serious
+     - Repair of the new nets with a 60 um longest unbuffered wire.
+     - electrical of the change's sign-off run
+   * - EC-3
+     - Routing the changed nets with the other wires free moves clock trunks and neighbours,
+       whatever their wire type or dont_touch mark.
+     - serious
+     - The changed nets are routed in a scratch session in which every other net is special
+       wiring, on M2 to M6, and only their wires are spliced into the layout.
+     - goal nets_rerouted (68) and frozen layers M7 to M9 and their vias
+   * - EC-4
+     - A new scan hop behind the reduction's gate, repaired only to the flow's 12 ps, can read
+       near 0 ps of hold at sign-off, whose extraction read such hops up to 7.6 ps lower.
+     - serious
+     - Every new or changed end is repaired to 17 ps at placement and held to 14 ps on the
+       change's own extraction, or the stage fails.
+     - the ECO final's end report; hold at FF of the change's sign-off run
+   * - EC-5
+     - Scan benches and the scan description that read the placement stage's stitch report
+       find chain 144 20 flops short.
+     - serious
+     - The ECO stage writes its own stitch report, which the change's scan description and
+       scan benches read.
+     - make eco-scan-shift passes with the ECO's report and fails with the placement stage's
+   * - EC-6
+     - The plan counted 20 to 30 repeaters from the 190 um between the fences' centres, but the
+       read data flops stand at x = 17 to 60 um and the output stage's registers at 272 um,
+       so each bit runs 229 to 272 um and needs three or four repeaters at 60 um.
+     - minor
+     - The plan counts the repeaters from the placed ends, 20 to 35 once the patch stands
+       25 um west of the output stage (EC-8), and 180 to 211 added cells with the tap buffers.
+     - goal cells_added of the change's sign-off run
+   * - EC-7
+     - FRAMES, SAT_COMMANDS and FRAMES read equal across a core reset, with three frames
+       completed after it, give the count of another frame than the one FRAMES names.
+     - minor
+     - The specification's rule holds only with no core reset between the reads, and says so.
+     - none: a read across a core reset is outside the rule
+   * - EC-8
+     - New cells placed under release 1.1's wires had pins that the router could not reach with
+       the other wires held, and the first routing attempt stopped.
+     - serious
+     - A scan flop, whose pins and blockages include M2, takes no place under a held M2 wire.
+       The routing stage lists the cells whose pins it cannot reach or that stand beside a
+       violation it cannot clear, and the ECO stage places them again with those places kept
+       free, up to eleven times. The patch's cells, but for the gates that read only the output
+       stage's registers, stand as a group 22 um west of those registers, and every new cell
+       keeps two free sites either side.
+     - the ECO route stage's attempts (runs record of the change)
+

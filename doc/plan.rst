@@ -484,7 +484,11 @@ registers. In that netlist the fan-in of the 20 new registers holds 86 gates, 53
 only them, and the fan-in of the ten low read data bits and the response bit grows from 82 to 88
 gates of its own. On the frozen layout the change can share no existing gate, since none is
 named, so it is mapped alone (``eco/sat_commands_patch.sv``) from the outputs of the existing
-registers and ports that it reads: 104 gates and 20 flops, which become SDFHx1 scan flops.
+registers and ports that it reads: 101 gates and 20 flops, which become SDFHx1 scan flops. It
+is mapped with 55% of the period taken at the inputs from the output stage and the sequencer,
+since those registers launch late in the reduction's gated tree, and 40% at its other inputs
+and outputs, the slack that the read data flops had, since a faster read select only needs
+hold buffers (22 of them at 30%).
 ``scripts/eco_cone.py`` counts the fan-in of the synthesized netlist.
 
 .. list-table::
@@ -496,43 +500,58 @@ registers and ports that it reads: 104 gates and 20 flops, which become SDFHx1 s
    * - clip detector (bits 47 to 15 of ``shifted_q`` unequal), last-command decode from
        ``index_q``, running count and kept count
      - 20 flops and about 90 gates
-     - middle fence, beside ``shifted_q`` and ``index_q``
+     - band, about 25 um west of ``shifted_q`` and ``index_q``, around (240, 22) um
+   * - tap buffers, one beside each register of the output stage and the sequencer that the
+       patch reads (``shifted_q[47:15]``, ``index_q``, ``valid_shifted_q``, ``reset_q``,
+       ``frame_active_q``)
+     - 45 BUFx4
+     - beside their registers
    * - 0x20 read select and the AND-OR ahead of ``rdata_q[9:0]`` and ``rresp_q[1]``
      - about 15 gates
      - control fence, beside the read data flops
-   * - repeaters of the ten kept-count bits across the band
-     - 35 to 50 planned
+   * - repeaters of the ten kept-count bits across the band, and of the read select
+     - 20 to 35 planned
      - band, between the fences
    * - hold buffers of new or changed ends
      - up to 10 planned
      - beside their ends
 
-The kept count crosses the band from the middle fence to the control fence, as FRAMES and
-CMD_BEATS do. The fences' centres lie about 190 um apart, but the read data flops stand at x =
-17 to 60 um and the middle fence's registers at x = 272 to 274 um, so each bit runs 229 to 272
-um. In release 1.1 FRAMES and CMD_BEATS carry 20 and 29 repeaters on their ten low bits. The
-change repairs its new nets with a 60 um longest unbuffered wire, so that no x1 flop drives the
-band alone, which takes three repeaters on five of the bits and four on the other five, 35 in
-all at least.
+The output stage's registers stand where M2 and M3 are nearly full in release 1.1 (over 400 um
+of M3 wire in each 5 x 5 um square around them). Placed beside them, the patch left the router
+more nets than tracks, so its cells there are placed as a group around (240, 22) um, the least
+crowded place on M3 within 35 um, and keep two free sites either side. The registers that it
+reads then each drive a tap buffer beside them, since their own paths through the saturation
+run within a few ps of the period and lost 10 ps to the patch's wire when they drove it. The kept count then
+crosses the band to the control fence, as FRAMES and CMD_BEATS do. The read data flops stand at
+x = 17 to 60 um, so each bit runs about 180 to 225 um. In release 1.1 FRAMES and CMD_BEATS carry
+20 and 29 repeaters on their ten low bits. The change repairs its new nets with a 60 um longest
+unbuffered wire, so that no x1 flop drives the band alone, which takes two or three repeaters a
+bit, 20 to 30, and a few more on the read select, which reaches eleven gates over 60 um.
 
 Clock and scan
 ~~~~~~~~~~~~~~
 
 The new flops sit behind the reduction's unit gate (``u_reduce_out.u_reduce_gate``), whose
 enable already holds ``valid_shifted_q`` and the core reset, so it is open at every edge at
-which either count changes. Their clock pins join the leaf that clocks ``valid_shifted_q``, a
-BUFx8 with 11 sinks in release 1.1 (31 after the change), so that they share the arrival of
-the registers whose outputs they read. They form one run of 20 flops ahead of
+which either count changes. Their clock pins join one leaf of that gate's tree and stand beside
+its buffer. The leaf is the nearest to the patch whose buffer is BUFx8 or stronger and whose
+own sinks kept at least 30 ps of hold at FF in release 1.1, since 20 more sinks slow a leaf by
+up to 16 ps. Placed 30 um from the leaf that clocks ``valid_shifted_q``, the flops took 43 ps
+of wire on their clock and the kept count missed setup into the read data flops by 42 ps. On
+the nearest strong leaf, whose sinks had 20 ps of hold, a scan hop into one of them fell to
+4 ps. They form one run of 20 flops ahead of
 ``valid_shifted_q`` in core_clk chain 144, which grows from 355 to 375 flops, in the order of
 a walk from the previous flop's place. A new cell is placed only where its pins can be reached
-past the held wires: where the router finds a pin without access, the place is kept free and
-the stage runs again. The ECO stage writes its own stitch report, which the
+past the held wires. A scan flop has M2 pins and blockages, so it takes no place under a held
+M2 wire. Where the router finds a pin without access, or a violation beside a new cell that it
+cannot clear, the place is kept free and the stage runs again. The ECO stage writes its own stitch report, which the
 scan benches and the scan description of release 1.2 read.
 
 Rerouted nets
 ~~~~~~~~~~~~~
 
-Every net that gains or loses a pin is routed again, and no other. The plan counts 192:
+Every net that gains or loses a pin is routed again, and no other. Of these, 68 are nets of
+release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -546,16 +565,16 @@ Every net that gains or loses a pin is routed again, and no other. The plan coun
    * - ``s_axi_arvalid`` and ``s_axi_araddr[7:2]``, where they reach the logic after their port
        and hold buffers
      - 7
-   * - the old next-state nets of ``rdata_q[9:0]`` and ``rresp_q[1]``, and their new ones
-     - 22
+   * - the old next-state nets of ``rdata_q[9:0]`` and ``rresp_q[1]``, which now feed the patch
+     - 11
    * - the clock leaf of ``valid_shifted_q``, its scan enable net and the scan input net ahead of
        it
      - 3
-   * - the patch's own nets
-     - 113
 
-Each repeater or hold buffer adds one net, so the plan allows 227 to 252 rerouted nets, 159
-to 184 cells added and no cell of release 1.1 moved, resized or removed apart from the fill
-cells under the new cells. Repair may size the new cells up or take out some of its own. The changed nets route on M2 to M6, so M7 to M9 keep release 1.1's
+The tap buffers join the nets of the registers that they serve, so they add no existing net.
+Repair may size the new cells up and take out up to six of the patch's own. The plan therefore
+allows exactly 68 existing nets rerouted, 180 to 211 cells added (115 to 121 of the patch, 45 tap
+buffers, 20 to 35 repeaters, up to 10 hold buffers) and no cell of release 1.1 moved, resized
+or removed apart from the fill cells under the new cells. The changed nets route on M2 to M6, so M7 to M9 keep release 1.1's
 wires and vias. Every new or changed end keeps 14 ps of hold at the fast corner in the flow's
 extraction, and setup at the slow corner keeps 20 ps at placement.

@@ -35,3 +35,10 @@ date,design,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizati
 2026-12-24,levanzo_mvm,DRC draws: seeds 6 and 7 on the release 1.1 layout,drc,,,,,0,,,both PASS; union of 8 draws 951 of 1539 windows (61.8%) and 503 of 675 in the band and channels
 2026-12-24,mvm_partition,make signoff in a clean clone of d67d592,signoff,14.5,0.0,13.3,0,0,,,SIGNOFF PASS 27; every step passed; 129 min for both levels
 2026-12-24,levanzo_mvm,make signoff in a clean clone of d67d592,signoff,6.5,0.0,7.1,0,0,,,SIGNOFF PASS 28; layouts and hand-off sums as in the main checkout
+2026-12-24,levanzo_mvm_eco,SAT_COMMANDS ECO: patch by its fan-in at the output stage on the leaf of valid_shifted_q,eco route,,,,,365,,,router stopped: pins walled in and more nets than tracks at (269-273 18-21) um; placement estimates gave the read data flops -96 to -284 ps with the AND-OR gates midway
+2026-12-24,levanzo_mvm_eco,AND-OR gates beside the read data flops; held cells fixed around repair,eco route,,,,,211,,,repair_design had moved a held cell by one site; 13 rounds left 211 violations at the same place
+2026-12-24,levanzo_mvm_eco,patch moved as a group 25 um west to (240 22) um; one site padding,eco route,,,,,72,,,scan flops' M2 pins under held M2 wires: shorts on M2 beside the new flops
+2026-12-24,levanzo_mvm_eco,scan flops kept off held M2; two sites padding; router called again from its wires,final,-47.1,-196.0,11.1,,0,,,routed after 6 attempts; shifted_q QN nets 10 fF with the patch's branch (-47 ps into ring_q); kept count 42 ps late from a leaf 30 um away
+2026-12-24,levanzo_mvm_eco,flops on the nearest strong leaf of the reduction tree,final,0.3,0.0,4.2,,0,,,that leaf's own scan hop lost 16 ps of hold with 20 more sinks
+2026-12-24,levanzo_mvm_eco,tap buffers; leaf with 30 ps of hold in release 1.1; patch mapped at 55% input delay,final,-25.8,-28.1,8.9,,0,,,repair took out a tap buffer on index_q[6]; 22 hold buffers on the read data flops with a faster read select
+2026-12-24,levanzo_mvm_eco,tap buffers held (BUFx4); AXI side of the patch at 40%; setup margin 80 ps,final,7.7,0.0,9.9,,0,,,routed after 9 attempts; 201 cells added; the flow's view of 1.1 is 6.2 / 12.2 ps

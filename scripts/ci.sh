@@ -36,6 +36,8 @@ function_lane() {
   check partition_function run_signoff build/ci/so_partition signoff/mvm_partition.toml -j 3 \
     --only lock,design,bench,coverage
   check four_state make sim4
+  check eco_tree make eco-tree
+  check eco_function run_signoff build/ci/so_eco signoff/levanzo_mvm_eco.toml -j 3 --only lock,design,bench
 }
 
 # The partition's equivalence, the longest check after the flow, takes the
@@ -71,6 +73,17 @@ flow_lane() {
       --only routing,slack
     check top_equiv make equiv-top THREADS=6
     wait
+    eco_lane
+  fi
+}
+
+# release 1.2's change on the routed top, its router check and slack
+eco_lane() {
+  check eco_flow make eco-final THREADS=8
+  if [ "$(cat build/ci/eco_flow.result)" = pass ]; then
+    check eco_layout run_signoff build/ci/so_eco_layout signoff/levanzo_mvm_eco.toml -j 6 \
+      --only routing,slack
+    check eco_equiv make eco-equiv THREADS=6
   fi
 }
 
@@ -80,7 +93,8 @@ flow_lane &
 wait
 
 checks="model_tests partition_function top_function four_state partition_flow partition_check partition_early
-        partition_layout partition_shares partition_equiv top_flow top_check top_early top_layout top_equiv"
+        partition_layout partition_shares partition_equiv top_flow top_check top_early top_layout top_equiv
+        eco_tree eco_function eco_flow eco_layout eco_equiv"
 passed=0
 failed=0
 failures=()

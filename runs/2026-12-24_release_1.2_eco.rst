@@ -1,0 +1,141 @@
+Release 1.2: the SAT_COMMANDS engineering change
+=================================================
+
+Release 1.2 adds the read-only register SAT_COMMANDS (0x20) to the routed top of release 1.1.
+The RTL, model and bench changes are the patches in ``eco/``, which ``make eco-tree`` applies
+to a copy of the frozen sources. The layout change is three stages of ``flow/eco.mk`` on release
+1.1's final database: ``eco-place`` (flow/top_sat_eco.tcl), ``eco-route``
+(flow/top_sat_route.tcl, scripts/def_splice.py, flow/top_sat_join.tcl) and ``eco-final``
+(flow/finish.tcl, the timing views, the GDS and flow/top_sat_hold.tcl). The partition and
+release 1.1's top are rebuilt unchanged: ``make part-final top-final`` in the same checkout
+after the change left both final databases and the sums of the README untouched.
+
+Plan against result
+-------------------
+
+All counts are those of the last run, at 8 threads (``build/levanzo_mvm_eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan (doc/plan.rst)
+     - Result
+   * - patch cells (gates and scan flops)
+     - 115 to 121
+     - 111 of the mapped 121 (repair took out 10 of its own buffers and inverters)
+   * - tap buffers
+     - 45
+     - 45
+   * - repeaters and repair buffers
+     - 20 to 35
+     - 45
+   * - hold buffers
+     - up to 10
+     - 0
+   * - cells added
+     - 180 to 211
+     - 201
+   * - cells of release 1.1 moved, resized or removed
+     - 0
+     - 0 (the stage stops if one is)
+   * - existing nets routed again
+     - 68
+     - 68
+   * - new nets
+     - one for each new cell output
+     - 201
+   * - fill cells under new cells
+     - not planned
+     - 930 taken out, the rest of release 1.1's 645,195 put back, gaps filled anew
+   * - time at 8 threads
+     - not planned
+     - place 36 s, route 679 s (nine attempts), finish 76 s
+
+The repair added more buffers than the 20 to 35 planned for the crossing, since the setup
+margin of 80 ps on placement estimates also buffered the clip detector's long nets. The total
+stays within the plan.
+
+Worst paths before and after
+----------------------------
+
+The flow's own extraction, final database, slow corner for setup and fast for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup
+     - Hold
+   * - release 1.1 (build/levanzo_mvm/final)
+     - +6.2 ps, stream_data[1419] into slice 5
+     - +12.2 ps, scan hop slice 4 to slice 5
+   * - release 1.2 (build/levanzo_mvm_eco/final)
+     - +7.7 ps, stream_data[1419] into slice 5
+     - +9.9 ps, scan hop slice 3 to slice 2
+
+The change's own ends (flow/top_sat_hold.tcl, eco_ends.rpt) keep 19.8 ps of hold at FF or
+more, against the floor of 14 ps, and 21 ps of setup at SS or more. Note that the flow's
+extraction of the ECO database differs from release 1.1's on 6,723 nets, 226 of them clock
+nets, although the DEF of both differs only in the 68 rerouted nets and the new ones (compared
+net by net). The ECO database is read from its DEF and release 1.1's was not, so the stream
+scan hops read up to 4.7 ps more capture latency in the flow. Sign-off reads the DEF at both.
+
+Attempts
+--------
+
+Each line is a run of the stage from release 1.1's database (runs/runs.csv).
+
+1. The patch placed by its fan-in beside the output stage, on the leaf that clocks
+   ``valid_shifted_q``: the router found pins that it could not reach with the other wires held
+   (DRT-0073), and once they were moved left 365, 211 and 148 violations, all at (269-273,
+   18-21) um, where M3 already carries over 400 um of wire in each 5 x 5 um square. The AND-OR
+   gates ahead of the read data flops had been placed midway between their fan-in, which gave
+   those flops -96 to -284 ps of setup on placement estimates. They are now anchored beside the
+   flops. repair_design also moved a held cell by one site, so every held cell is fixed around
+   each repair and legalization.
+2. The patch moved as a group 25 um west to (240, 22) um: 72 violations on M2, shorts between
+   held M2 wires and the scan flops' own M2 pins and blockages. A scan flop now takes no place
+   under a held M2 wire, and the router is called again from its wires.
+3. First routed layout: setup -47.1 ps, since the output stage's ``shifted_q`` nets carried the
+   patch's branch (1.3 fF of wire in release 1.1, 10.3 fF after) into the saturation paths, and
+   the kept count missed the read data flops by 42 ps, clocked from a leaf 30 um away.
+4. The new flops on the nearest strong leaf of the reduction tree: setup +0.3 ps, but a scan hop
+   into that leaf's own sinks fell from 20 to 4.2 ps of hold, since 20 more sinks slowed it.
+5. Tap buffers, a leaf whose sinks kept 30 ps of hold, and the patch mapped with 55% of the
+   period at its inputs: repair took a tap buffer out again (-25.8 ps from ``index_q[6]``) and
+   the faster read select needed 22 hold buffers.
+6. Tap buffers held and BUFx4, the AXI side of the patch mapped at 40%, setup margin 80 ps:
+   setup +7.7 ps and hold +9.9 ps in the flow, 201 cells, routed after nine attempts. Kept.
+
+The attempts of the last route, by the cells that the router could not reach or left beside a
+violation: 4, 27, 1, 38, 1, 4, 1, 1, 1, then none. The last call's violations by iteration:
+709, 387, 318, 90, 69, 56, 32, 31, 21, 14, 12, and 0 at the end. The stage can take up to twelve
+attempts. The ones of 27 and 38 cells came from markers whose own nets gave the cells to move,
+which the stage takes within about 6 um.
+
+Checks of the ECO
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - patched bench, 12 runs (signoff --only design,bench)
+     - PASS, 17 of 17 items
+   * - four-state reset check on the patched RTL (make eco-sim4)
+     - SIM4 PASS
+   * - scan shift, ECO netlist with the ECO's stitch report (make eco-scan-shift)
+     - PASS, 160 chains, 43,310 flops, chain 144 375 flops
+   * - the same with the placement stage's report (make eco-scan-shift-stale)
+     - fails as it must: ``chain 144: 375 flops traced, 355 in the report``
+   * - scan capture (make eco-scan-capture)
+     - PASS
+   * - equivalence of the ECO netlist to the patched RTL (make eco-equiv)
+     - PASS, 14 s
+   * - BIST through the TAP, ECO netlist (make eco-gls-bist)
+     - PASS, 80 of 80
+   * - flat timing (make eco-flat-timing)
+     - PASS, register to register +7.9 ps SS, +10.8 ps FF, core skew 84.6 ps SS, 41.5 ps FF;
+       axi_clk may be 75.3 ps later or 47.8 ps earlier than core_clk
