@@ -235,20 +235,19 @@ eco-checks: eco-sim4 eco-scan-shift eco-scan-capture eco-gls-bist eco-bist-map-g
 # The hand-off of release 1.2: the base design's hand-off rules, run on a
 # build folder of its own whose top is the ECO's final database, views and
 # stitch report, and whose partition is the frozen one. The final
-# databases are taken as they are (-o), so that nothing is laid out again.
+# databases are taken as they are (-o), so that nothing is laid out again,
+# and the partition's views are written again into that folder.
 eco_release := $(eco_dir)/release
 eco_release_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(THREADS) BUILD=$(eco_release) \
                    -o $(eco_release)/$(part_design)/final/final.odb -o $(eco_release)/$(top_design)/final/final.odb
 
 .PHONY: eco-release-tree eco-handoff eco-handoff-check eco-view-check
 eco-release-tree: $(eco_final) $(eco_scan_dir)/done
-	@mkdir -p $(eco_release)/$(top_design)/place $(eco_release)/mode_views $(eco_release)/handoff_sdc
+	@mkdir -p $(eco_release)/$(top_design)/place
 	@ln -sfn $(abspath $(BUILD)/$(part_design)) $(eco_release)/$(part_design)
 	@ln -sfn $(abspath $(eco_final_dir)) $(eco_release)/$(top_design)/final
 	@ln -sfn $(abspath $(eco_abstract)) $(eco_release)/$(top_design)/abstract
 	@ln -sfn $(abspath $(eco_stitch)) $(eco_release)/$(top_design)/place/scan_chains.rpt
-	@ln -sfn $(abspath $(BUILD)/mode_views/$(part_design)) $(eco_release)/mode_views/$(part_design)
-	@ln -sfn $(abspath $(BUILD)/handoff_sdc/$(part_design)) $(eco_release)/handoff_sdc/$(part_design)
 
 eco-handoff: eco-release-tree
 	@$(eco_release_make) handoff
@@ -256,8 +255,15 @@ eco-handoff: eco-release-tree
 eco-handoff-check: eco-release-tree
 	@$(eco_release_make) handoff-check
 
+# view-check's own call of make would not pass -o on and would lay the
+# release folder out again, so its steps are named here in one call.
+eco_view_checks = $(foreach level,$(LEVELS),$(foreach mode,$(check_modes),$(foreach corner,$(abstract_corners),\
+                    $(eco_release)/view_check/$($(level)_design)/$(mode)_$(corner).done)))
+
 eco-view-check: eco-release-tree
-	@$(eco_release_make) view-check
+	@$(eco_release_make) -j $(VIEW_CHECK_JOBS) $(eco_view_checks)
+	python3 scripts/view_check.py compare --dir $(eco_release)/view_check --tolerance $(VIEW_TOLERANCE) \
+	  --out $(eco_release)/view_check/comparison.txt --table $(eco_release)/view_check/comparison_table.rst
 
 # The scan shift of the ECO netlist must fail with the placement stage's
 # stitch report, whose chain 144 is 20 flops short.
@@ -285,3 +291,12 @@ eco_picture := runs/$(top_design)_eco_band.png
 eco-picture: $(eco_final)
 	DEF=$(eco_final_dir)/final.def REROUTED=$(eco_stage_dir)/rerouted_nets.txt PICTURE=$(eco_picture) \
 	  PICTURE_AREA="0 0 290 45" MACRO_LEFS="$(top_lefs)" $(IMAGE_RUN) flow/eco_picture.tcl
+
+# DRC windows that hold the change's cells or wires, against the windows
+# of the sampled draws of the ECO's GDS in build/drc/levanzo_mvm_eco_*
+.PHONY: eco-drc-windows
+eco-drc-windows:
+	python3 scripts/drc_windows.py $(wildcard $(BUILD)/drc/$(top_design)_eco_*) \
+	  --gds $(top_design)_eco=$(eco_final_dir)/final.gds --csv $(BUILD)/drc/windows_eco.csv
+	python3 scripts/eco_windows.py --start-def $(top_dir)/final/final.def --def $(eco_final_dir)/final.def \
+	  --nets $(eco_stage_dir)/rerouted_nets.txt --csv $(BUILD)/drc/windows_eco.csv
