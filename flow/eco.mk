@@ -233,8 +233,8 @@ eco-checks: eco-sim4 eco-scan-shift eco-scan-capture eco-gls-bist eco-bist-map-g
             eco-gls-activity eco-check-shares eco-check-power eco-check-ir
 
 # The hand-off of release 1.2: the base design's hand-off rules, run on a
-# build folder of its own whose top is the ECO's final database, views and
-# stitch report, and whose partition is the frozen one. The final
+# build folder of its own that holds a copy of the ECO's final database,
+# views and stitch report, and a link to the frozen partition. The final
 # databases are taken as they are (-o), so that nothing is laid out again,
 # and the partition's views are written again into that folder.
 eco_release := $(eco_dir)/release
@@ -245,9 +245,10 @@ eco_release_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 eco-release-tree: $(eco_final) $(eco_scan_dir)/done
 	@mkdir -p $(eco_release)/$(top_design)/place
 	@ln -sfn $(abspath $(BUILD)/$(part_design)) $(eco_release)/$(part_design)
-	@ln -sfn $(abspath $(eco_final_dir)) $(eco_release)/$(top_design)/final
-	@ln -sfn $(abspath $(eco_abstract)) $(eco_release)/$(top_design)/abstract
-	@ln -sfn $(abspath $(eco_stitch)) $(eco_release)/$(top_design)/place/scan_chains.rpt
+	@rm -rf $(eco_release)/$(top_design)/final $(eco_release)/$(top_design)/abstract
+	@cp -r $(eco_final_dir) $(eco_release)/$(top_design)/final
+	@cp -r $(eco_abstract) $(eco_release)/$(top_design)/abstract
+	@cp $(eco_stitch) $(eco_release)/$(top_design)/place/scan_chains.rpt
 
 eco-handoff: eco-release-tree
 	@$(eco_release_make) handoff

@@ -139,3 +139,26 @@ Checks of the ECO
    * - flat timing (make eco-flat-timing)
      - PASS, register to register +7.9 ps SS, +10.8 ps FF, core skew 84.6 ps SS, 41.5 ps FF;
        axi_clk may be 75.3 ps later or 47.8 ps earlier than core_clk
+   * - BIST fail map on the ECO netlist (make eco-bist-map-gls)
+     - PASS, 8 of 8 runs, each macro's own fail bit alone
+   * - gated flops and SLVT (make eco-check-shares)
+     - PASS, 99.8% of 43,334 flops gated, SLVT 10.0% whole and 7.2% at the top, 317,255 placed
+       cells in all (release 1.1: 317,054)
+   * - power ratios on the ECO netlist, benches of release 1.1 (make eco-check-power)
+     - PASS, idle 3.2% and half 53.4% of 253.35 mW
+   * - own drop table at 1.25 x (make eco-check-ir)
+     - PASS, top 1.743% VDD and 1.571% VSS, as release 1.1
+   * - hand-off of release 1.2 (make eco-handoff, eco-handoff-check, eco-view-check)
+     - see below
+
+The BIST, power and scan benches on the ECO netlist are those of release 1.1, which read no
+new register. The patched bench runs on the RTL and, in sign-off's gate simulation, on the ECO
+netlist.
+
+A nested call of make in the first view check of release 1.2 laid out both levels again in its
+own build folder, through the links to the partition's build and the ECO's final folder, and
+wrote release 1.1's top over the ECO's final files while the first whole sign-off run was
+reading them. That run was stopped. The partition's final GDS and DEF came out byte-identical,
+the ECO's final files were made again from its routed database with the sums of before
+(final.def fc53faf6..., final.gds a02fa486...), and the view check now names its steps in one
+call. The whole sign-off run below was started afresh.
