@@ -27,6 +27,22 @@ power and test the block.
    * - SRAMs
      - 64 ``fakeram_256x64`` and 16 ``fakeram7_128x64``, ten in each partition
 
+Release 1.2
+-----------
+
+Release 1.2 adds the read-only register SAT_COMMANDS (0x20, see the interface specification)
+as an engineering change on the routed top of release 1.1. The ports, pins, outline, supply
+grid, partition and every cell and wire of release 1.1 are unchanged, apart from 68 nets
+routed again to new pins on M2 to M6. ``make eco-handoff`` writes the views of release 1.2 into
+``build/levanzo_mvm_eco/release/handoff/`` with the same names and contents as the table below,
+the top's from the change's final database and its own stitch report, the partition's as in
+release 1.1. ``make eco-handoff-check`` and ``make eco-view-check`` check them as
+``make handoff-check`` and ``make view-check`` check release 1.1's. The top's timing views and
+constraints of release 1.1 do not describe release 1.2, since the AXI4-Lite read data now
+depends on the output stage's registers, so the chip must take both levels' views of one
+release. In release 1.2 the axi_clk pin may be at most 47.8 ps early or 75.3 ps late against
+core_clk (make eco-flat-timing), in place of release 1.1's 59.5 and 77.5 ps.
+
 Hand-off views
 --------------
 

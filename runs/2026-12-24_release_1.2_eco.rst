@@ -162,3 +162,77 @@ reading them. That run was stopped. The partition's final GDS and DEF came out b
 the ECO's final files were made again from its routed database with the sums of before
 (final.def fc53faf6..., final.gds a02fa486...), and the view check now names its steps in one
 call. The whole sign-off run below was started afresh.
+
+The hand-off of release 1.2 (``build/levanzo_mvm_eco/release/handoff``, 46 files) passed
+``make eco-handoff-check`` (OpenSTA against the flow's timer with its input model, every
+endpoint within bounds at both levels) and ``make eco-view-check`` (every figure within 2.0 ps or
+within the range of its known cause).
+
+Sign-off
+--------
+
+``signoff run signoff/levanzo_mvm_eco.toml -j 6 --record`` in the main checkout, 62 minutes:
+
+::
+
+    PASS  frozen       12 of 12 items passed
+    FAIL  clocks       31 of 33 items passed
+            fail port_skew/func/SS/core_clk: 0.04064 ns (at most 0.037035), u_vector_in.slope_port_q[26]$_DFF_P_/CLK at 0.6061, mean 0.5654; 14 of 2406 port registers over
+    PASS  drc          3 of 3 items passed
+    FAIL  levels       0 of 1 items passed
+            fail mvm_partition: no run of its own has judged this GDS
+    FAIL  goals        16 of 17 items passed
+            fail nets_rerouted/max: 269 (at most 68)
+    SIGNOFF FAIL levanzo_mvm_eco (not signed off): 27 passed; failed: clocks, levels, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (sign-off of d67d592)
+     - Release 1.2
+   * - setup at SS, every mode
+     - +6.5 ps
+     - +12.4 ps
+   * - hold at FF
+     - +7.1 ps
+     - +7.1 ps
+   * - port skew at SS
+     - 33.2 ps
+     - 40.6 ps (limit 37.0)
+   * - mutants, all and control
+     - 28/30, 18/20
+     - 28/30, 17/20
+   * - cells added, removed, moved, resized
+     - 
+     - 201, 0, 0, 0
+   * - nets routed again
+     - 
+     - 269 (68 existing, 201 new)
+
+The port skew is the slope port registers', which failed the same way in one of release 1.1's
+closure trials, when new wires ran beside the slope port gate's clock net. No clock wire moved
+here, so the added load comes from the change's wires next to it at sign-off's extraction. A
+keep-out around that net in the scratch routing session is the next step. The goal
+nets_rerouted was set to the 68 existing nets from a trial of the frozen check whose new nets
+were still unrouted; the figure counts the new nets too. The goal is kept as set and listed.
+The levels check reads a whole run of the partition under build/signoff, which make signoff
+runs first and which this run, made on its own, did not find.
+
+The control mutant 105 (the BIST start delay compare inverted in mbist_ctrl, so that the
+engines start about 47 cycles early) survives the patched bench and was caught by release
+1.1's. The patched bench waits 33 cycles before its first STATUS poll, so that a BIST hold has
+reached the core, and no longer sees the early start. The specification only bounds the start
+(within 64 core cycles), so no test within it tells the mutant from the design.
+
+DRC: the default draw of the whole run and draws with seeds 5 and 2, each PASS with no marker
+beyond the stock classes, checked 569 of the 1,539 windows. Of the 53 windows that hold an
+added cell or a rerouted wire (``python3 scripts/eco_windows.py``), 48 were checked and 5 were
+not: columns and rows (16, 1), (22, 1), (2, 2), (5, 2) and (8, 2), in the band at x = 20 to 227
+um, y = 10 to 30 um.
+
+``signoff run signoff/mvm_partition.toml --release -j 3`` on the same build (the partition is
+release 1.1's, rebuilt byte-identical) gave ``SIGNOFF PASS mvm_partition: 29 passed``.
+
+Not run: ``make signoff`` from a clean checkout with the change, ``signoff run --release`` on
+the ECO configuration (it cannot pass with the two open rows), and CI with the ECO lane.

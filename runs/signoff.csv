@@ -26,6 +26,33 @@ levanzo_mvm,setup_slack_ns,0.006544
 levanzo_mvm,synth_cells,24677
 levanzo_mvm,timed_endpoints,74952
 levanzo_mvm,wire_length_um,905746
+levanzo_mvm_eco,bench_half_end_ns,60357
+levanzo_mvm_eco,bench_half_latency_cycles,18971
+levanzo_mvm_eco,bench_half_start_ns,46299.5
+levanzo_mvm_eco,bench_idle_end_ns,35799.6
+levanzo_mvm_eco,bench_idle_start_ns,32827.4
+levanzo_mvm_eco,bench_lanes,14
+levanzo_mvm_eco,bench_latency_cycles,18971
+levanzo_mvm_eco,bench_power_end_ns,65253.6
+levanzo_mvm_eco,bench_power_start_ns,51196.1
+levanzo_mvm_eco,bench_row_groups,37
+levanzo_mvm_eco,cell_area_um2,8886.28
+levanzo_mvm_eco,core_area_um2,88702.6
+levanzo_mvm_eco,die_area_um2,151345
+levanzo_mvm_eco,excepted_endpoints,1898
+levanzo_mvm_eco,exceptions,20
+levanzo_mvm_eco,hold_slack_ns,0.007137
+levanzo_mvm_eco,latency_margin_cycles,37
+levanzo_mvm_eco,max_delays_ns,32.2221
+levanzo_mvm_eco,outline_aspect,2.09277
+levanzo_mvm_eco,period_ns,0.7407
+levanzo_mvm_eco,power_mw,44.4113
+levanzo_mvm_eco,row_groups_cover,518
+levanzo_mvm_eco,row_groups_excess,504
+levanzo_mvm_eco,setup_slack_ns,0.012445
+levanzo_mvm_eco,synth_cells,25058
+levanzo_mvm_eco,timed_endpoints,75072
+levanzo_mvm_eco,wire_length_um,912997
 mvm_partition,bench_half_end_ns,60357
 mvm_partition,bench_half_latency_cycles,18971
 mvm_partition,bench_half_start_ns,46299.5

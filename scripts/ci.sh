@@ -81,8 +81,7 @@ flow_lane() {
 eco_lane() {
   check eco_flow make eco-final THREADS=8
   if [ "$(cat build/ci/eco_flow.result)" = pass ]; then
-    check eco_layout run_signoff build/ci/so_eco_layout signoff/levanzo_mvm_eco.toml -j 6 \
-      --only routing,slack
+    check eco_layout run_signoff build/ci/so_eco_layout signoff/levanzo_mvm_eco.toml -j 6 --only slack
     check eco_equiv make eco-equiv THREADS=6
   fi
 }

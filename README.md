@@ -13,6 +13,22 @@ SRAMs (80 in all).
 The picture shows the top's final GDS of commit fc0b422, drawn by `make top-readme-picture`: the eight partitions with their SRAMs (orange) and cells,
 the band and the row channel with the top's cells, and the M8 (red) and M9 (blue) mesh.
 
+**Release 1.2** adds the read-only register SAT_COMMANDS (0x20), the count of each frame's
+commands that the output saturation clipped, as an engineering change on the routed top of
+release 1.1, which stays the frozen base and rebuilds to the sums below. The change is the
+patches in eco/ and three stages of flow/eco.mk on release 1.1's final database: 201 cells
+added (the patch, 45 tap buffers beside the registers it reads, 45 repeaters), 68 existing nets
+routed again on M2 to M6 with every other wire held, no cell of release 1.1 moved, resized or
+removed (runs/2026-12-24_release_1.2_eco.rst, doc/plan.rst Release 1.2 engineering change).
+Its sign-off configuration is signoff/levanzo_mvm_eco.toml, with a frozen table and the plan's
+goals. **Release 1.2 is not signed off.** Its whole sign-off run in the main checkout gave SIGNOFF
+FAIL with 27 checks passed and three failed: port skew at SS (40.6 ps against 37.0 ps on a slope
+port register, listed in signoff/pending), the goal nets_rerouted (the figure counts the 201
+new nets too, listed), and levels, since that run found no whole partition run under
+build/signoff, which make signoff puts first. `make signoff` from a clean checkout with the
+change, and `signoff run --release` on its configuration, have not been run; `signoff run
+--release` on the partition passed (29 checks) on the same build.
+
 **Status: signed off at both levels. Release 1.1 is commit 7fe87ff.** It changes views,
 scripts, benches and documents only: the hand-off constraints stand alone, one file for each
 level, mode and corner; every mode has Liberty views at SS, TT and FF; each level has a scan
@@ -74,7 +90,25 @@ integration notes for the chip team are in doc/integration.rst.
 | Skew the chip may add, axi_clk to core_clk | established | axi_clk at most 59.5 ps early or 77.5 ps late | `make flat-timing` |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every project check passed, and at the release bars | `make signoff` of commits 7fe87ff and d67d592, `signoff run --release` of 7fe87ff |
 
-signoff/pending is empty. The run records in runs/ say what failed and what went unchecked.
+Release 1.2, the top with SAT_COMMANDS (signoff/levanzo_mvm_eco.toml), in the main checkout
+of the commit that adds this table (runs/2026-12-24_release_1.2_eco.rst):
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Change scoped to the new register | release 1.1 held, plan's figures | 201 cells added (plan 180 to 211), 0 removed, resized or moved, 68 existing and 201 new nets routed (goal 68: missed as set), M7 to M9 and their vias unchanged | sign-off frozen and goals |
+| Clocks at the ports | port skew at most 37.0 ps | 40.6 ps at SS (release 1.1 33.2 ps): missed | sign-off clocks |
+| Top timing, all modes | slack at least 0, no more than 1 ps below 1.1 | setup +12.4 ps (SS), hold +7.1 ps (FF) | sign-off slack, goals |
+| Register function | SAT_COMMANDS against the model on every frame | 12 runs pass on the RTL and the ECO netlist | sign-off bench, gatesim |
+| Equivalence, ECO netlist to patched RTL | proved | proved (sign-off equiv; eqcheck 14 s) | sign-off equiv, `make eco-equiv` |
+| Scan | chains through the new flops | 160 chains, 43,310 flops, chain 144 375; fails with the placement stage's report | `make eco-scan-shift`, `eco-scan-shift-stale`, `eco-scan-capture` |
+| Memory BIST through the TAP | every macro, ECO netlist | 80 of 80; fail map 8 of 8 | `make eco-gls-bist`, `eco-bist-map-gls` |
+| Flat timing | slack at least 0, skew at most 120 ps | reg-reg +7.9 ps (SS), +10.8 ps (FF), skew 84.6 / 41.5 ps; axi_clk 47.8 ps early or 75.3 ps late at most | `make eco-flat-timing` |
+| Power, gated flops, drop | as release 1.1 | idle 3.2%, half 53.4%; 99.8% gated; 1.74% VDD at 1.25 x | `make eco-check-power`, `eco-check-shares`, `eco-check-ir` |
+| DRC of the change | every window with an added cell or rerouted wire | 0 markers beyond the stock classes on 3 draws (default, seeds 5 and 2); 48 of the 53 windows that hold the change checked, 5 not | sign-off drc, `make eco-drc-windows` |
+| Hand-off of release 1.2 | as release 1.1's | 46 files; hand-off check and view check pass | `make eco-handoff`, `eco-handoff-check`, `eco-view-check` |
+| Mutants, coverage | as release 1.1 | 28/30 and 17/20; 100% lines and branches | sign-off mutants, coverage |
+
+signoff/pending lists the port skew and the nets_rerouted goal of release 1.2. The run records in runs/ say what failed and what went unchecked.
 Power and drop figures rest on the typical-only fakeram
 Liberty, so they are estimates.
 
@@ -82,6 +116,7 @@ Liberty, so they are estimates.
 
 | Folder | Contents |
 |---|---|
+| eco/ | release 1.2's change: the patches to the frozen RTL, model and testbench, and the patch logic that the ECO stage maps and places |
 | doc/ | the plan (specification with floorplan and clocking), the interface specification, the design review, the integration notes (doc/integration.rst) with the generated pin order and power tables |
 | rtl/ | SystemVerilog RTL, one module per file |
 | sim/ | simulation models of the two SRAM macros (with a stuck-bit hook and a march monitor), the clock-gate cell and the kit's sequential cells |
@@ -138,6 +173,18 @@ every result is rebuilt from the committed files, and that clone rebuilt both le
 GDS to the same bytes as this checkout's build.
 
 ## Known weaknesses
+
+- Release 1.2: the patched bench does not catch SAT_COMMANDS loading without the sequencer's
+  frame_active, which differs only when a BIST hold enters in the few cycles between a frame's
+  last step and its last command write, a moment the bench cannot hit through the TAP. The
+  change's own netlist checks of scan, BIST, power and activity run release 1.1's benches,
+  which read no new register; the patched bench runs on the ECO netlist only in sign-off's gate
+  simulation. The flow's extraction of the ECO database, read from its DEF, differs from
+  release 1.1's on 6,723 nets (226 clock nets) although only 68 existing nets changed in the
+  DEF: the stream scan hops read up to 4.7 ps more capture latency in the flow, and the cause
+  was not traced. The ECO route needed nine placement attempts to give every new pin access
+  past the held wires. CI with the ECO lane was not timed here and is expected to pass 30
+  minutes (the ECO stage about 13 minutes and its slack check about 14 after the top's layout).
 
 - The top's hold slack at FF is +7.1 ps, below the +10.7 ps of the run before the closure. It
   is set by the scan hops between stream slices, where sign-off's extraction reads hold up to
