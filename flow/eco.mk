@@ -294,10 +294,13 @@ eco-picture: $(eco_final)
 	  PICTURE_AREA="0 0 290 45" MACRO_LEFS="$(top_lefs)" $(IMAGE_RUN) flow/eco_picture.tcl
 
 # DRC windows that hold the change's cells or wires, against the windows
-# of the sampled draws of the ECO's GDS in build/drc/levanzo_mvm_eco_*
+# of the draws of the ECO's GDS: the whole sign-off run's default draw and
+# the sampled draws in build/drc/levanzo_mvm_eco_*. The draws' reports name
+# the top design, so the ECO's GDS is given under that name.
+eco_drc_runs ?= $(wildcard $(BUILD)/signoff/$(top_design)_eco $(BUILD)/drc/$(top_design)_eco_*)
 .PHONY: eco-drc-windows
 eco-drc-windows:
-	python3 scripts/drc_windows.py $(wildcard $(BUILD)/drc/$(top_design)_eco_*) \
-	  --gds $(top_design)_eco=$(eco_final_dir)/final.gds --csv $(BUILD)/drc/windows_eco.csv
+	python3 scripts/drc_windows.py $(eco_drc_runs) \
+	  --gds $(top_design)=$(eco_final_dir)/final.gds --csv $(BUILD)/drc/windows_eco.csv
 	python3 scripts/eco_windows.py --start-def $(top_dir)/final/final.def --def $(eco_final_dir)/final.def \
 	  --nets $(eco_stage_dir)/rerouted_nets.txt --csv $(BUILD)/drc/windows_eco.csv
