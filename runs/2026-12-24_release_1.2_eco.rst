@@ -234,5 +234,78 @@ um, y = 10 to 30 um.
 ``signoff run signoff/mvm_partition.toml --release -j 3`` on the same build (the partition is
 release 1.1's, rebuilt byte-identical) gave ``SIGNOFF PASS mvm_partition: 29 passed``.
 
-Not run: ``make signoff`` from a clean checkout with the change, ``signoff run --release`` on
-the ECO configuration (it cannot pass with the two open rows), and CI with the ECO lane.
+Not run in this first session: ``make signoff`` from a clean checkout with the change,
+``signoff run --release`` on the ECO configuration (it cannot pass with the two open rows), and
+CI with the ECO lane. The sections below were added later.
+
+Port skew: cause
+----------------
+
+Read with a probe of our own, not a check: OpenROAD's timer with sign-off's SS Liberty, its
+SS extraction (the SPEF of each whole run) and the func constraints, the capture clock of
+``u_vector_in.slope_port_q[26]`` expanded stage by stage, release 1.1 (sign-off run of the
+clean checkout of 7fe87ff) against release 1.2 (``build/signoff_eco_2``). No clock cell or
+wire differs, but six clock nets on the path carry more capacitance, and the register's clock
+comes 9.6 ps later (1,292.2 ps against 1,301.8 ps from the edge at 740.7 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net (driver)
+     - Load in 1.1
+     - Load in 1.2
+   * - clkbuf_2_2_0_core_clk
+     - 12.52 fF
+     - 13.96 fF
+   * - clkbuf_leaf_9_core_clk
+     - 9.87 fF
+     - 11.10 fF
+   * - clkbuf_9_9__f_core_clk
+     - 19.59 fF
+     - 21.86 fF
+   * - clkbuf_leaf_18_core_clk
+     - 9.44 fF
+     - 10.07 fF
+   * - clkbuf_leaf_43_core_clk
+     - 6.65 fF
+     - 6.94 fF
+   * - the slope port gate's output
+     - 21.84 fF
+     - 24.37 fF
+
+In sign-off's SS extraction the change's nets couple 60.4 fF onto 163 clock nets. The
+largest are clknet_4_4_0__11287_ (4.12 fF), the slope port gate's output (4.11 fF),
+clknet_9_9__f_core_clk (4.08 fF), clknet_5_4_0__11296_ (3.09 fF) and clknet_2_2_0_core_clk
+(3.01 fF), nearly all from the tap nets (eco_sat_tap_net*). The slope port gate's tree and
+the trunks above it run through x = 229 to 300 um, y = 1 to 34 um. The tap buffers beside the
+output-stage registers and the patch group also stand there. This also explains most of the
+extraction difference noted under the worst paths. 2,352 nets of release 1.1 that were not
+rerouted have a coupling to a new or rerouted net in sign-off's extraction, and 1,031 in the
+flow's. The rest of the 6,723 were not traced.
+
+Port skew: keep-out trials
+--------------------------
+
+The scratch route was given routing blockages beside the held clock wires of M4 to M6 that are
+at least 1 um long. Each trial ran first on the kept placement, with the router called up to
+three times as in the stage (runs/runs.csv):
+
+1. Rectangles two tracks wide on each side of 2,661 clock wires: 21,996 markers on the first
+   call. A blockage that covers a held wire is read as a short.
+2. Blockages only on the free stretches of those tracks, with room for the end-of-line rules
+   (15,650 blockages): 1,127 markers, all in the patch group.
+3. As 2, with no blockage within 3 um of a new cell (14,224 blockages): 74 markers next to 8
+   new cells. The whole stage was then run from a fresh ECO placement. The loop re-placed
+   4, 67, 2, 1, 19, 1, 1, 20, 29, 1 and 12 cells in turn, and its twelfth attempt still ended
+   with 120 markers. It did not converge.
+4. As 3, but only beside clock trunks, the 471 clock nets that drive a clock buffer or gate:
+   91 markers with two tracks, 50 with one. The markers lie where the tap nets pass the slope
+   port gate's trunks (x = 250 to 275 um, y = 0 to 25 um).
+
+On the placement of attempt 12 of trial 3, the route without any blockage also ends with 15
+markers, so that placement was at the edge as well. No trial was kept, and the route stage is
+3428f34's. The tap buffers must sit beside the output-stage registers, and those registers stand
+among the slope port gate's trunks. The next step is to move the patch group and the taps' long
+runs off those trunks, for example by a placement region for the patch group away from x = 229
+to 300 um, or by routing the taps across the band on tracks held clear only along the slope
+port path. The row stays in signoff/pending.

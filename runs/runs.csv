@@ -42,3 +42,8 @@ date,design,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizati
 2026-12-24,levanzo_mvm_eco,flops on the nearest strong leaf of the reduction tree,final,0.3,0.0,4.2,,0,,,that leaf's own scan hop lost 16 ps of hold with 20 more sinks
 2026-12-24,levanzo_mvm_eco,tap buffers; leaf with 30 ps of hold in release 1.1; patch mapped at 55% input delay,final,-25.8,-28.1,8.9,,0,,,repair took out a tap buffer on index_q[6]; 22 hold buffers on the read data flops with a faster read select
 2026-12-24,levanzo_mvm_eco,tap buffers held (BUFx4); AXI side of the patch at 40%; setup margin 80 ps,final,7.7,0.0,9.9,,0,,,routed after 9 attempts; 201 cells added; the flow's view of 1.1 is 6.2 / 12.2 ps
+2026-12-24,levanzo_mvm_eco,blockages over the tracks beside held clock wires of M4-M6 (whole rectangles),route,,,,,21996,,,first router call on the kept placement; blockages over held wires read as shorts; stopped
+2026-12-24,levanzo_mvm_eco,blockages on the free stretches of two tracks beside held clock wires,route,,,,,1127,,,15650 blockages; every marker in the patch group; stopped
+2026-12-24,levanzo_mvm_eco,free stretches of two tracks; none within 3 um of a new cell,route,,,,,120,,,74 markers on the kept placement; from a fresh placement 12 attempts without a clean route; not kept
+2026-12-24,levanzo_mvm_eco,free stretches of two tracks beside clock trunks only (nets that drive a clock buffer or gate),route,,,,,91,,,1556 trunk wires; kept placement; markers where the tap nets pass the slope port gate's trunks (x 250-275 um y 0-25 um)
+2026-12-24,levanzo_mvm_eco,free stretch of one track beside clock trunks only,route,,,,,50,,,kept placement; not kept
