@@ -303,9 +303,43 @@ three times as in the stage (runs/runs.csv):
    port gate's trunks (x = 250 to 275 um, y = 0 to 25 um).
 
 On the placement of attempt 12 of trial 3, the route without any blockage also ends with 15
-markers, so that placement was at the edge as well. No trial was kept, and the route stage is
-3428f34's. The tap buffers must sit beside the output-stage registers, and those registers stand
-among the slope port gate's trunks. The next step is to move the patch group and the taps' long
-runs off those trunks, for example by a placement region for the patch group away from x = 229
-to 300 um, or by routing the taps across the band on tracks held clear only along the slope
-port path. The row stays in signoff/pending.
+markers, so that placement was at the edge as well.
+
+More trials followed, each of the whole stage from a fresh ECO placement unless it says
+otherwise. Port skew figures come from the SS timing files (sta.tsv) of ``signoff run --only
+clocks`` on a configuration that names the trial's DEF. The skew is the latest core_clk sink
+against the mean of all of them, which gives the 40.6 ps of the sign-off run exactly. The
+clock check's own verdict was not waited for in these trials.
+
+5. One track beside the trunks only: routed after 10 attempts (642 s). Flow setup +5.9 ps,
+   hold +11.3 ps. Port skew 37.4 ps (slope_port_q[26] at 601.5 ps against 606.1).
+6. One track beside every clock wire, with the 3 um room: routed after 10 attempts (486 s).
+   Flow setup +8.7 ps, hold +11.0 ps. Port skew 37.1 ps, still over 37.0. The tap wires that
+   are left beside the slope path's trunks (clknet_leaf_9_core_clk, clknet_9_9__f_core_clk,
+   the slope port gate's output) run on M6 at the minimum spacing inside the room around the
+   new cells, where no blockage is made.
+7. As 6, with a room of 0.5 um: 12 attempts, and the last ended with 1,662 markers.
+8. As 6, with the changed nets kept to M2-M5: 12 attempts, and the last ended with 148
+   markers.
+9. No blockage, but a rule of three times the spacing on M4-M6 for the changed nets. On the
+   kept placement it routed on the first call, but the router keeps such a rule only from
+   routed wires, not from held ones. Tap wires still ran at the minimum spacing beside held M6
+   clock wires, and the outcome moved by chance. By our own probe, the register's clock was
+   3.4 ps later than in release 1.1 with the rule on the 163 new nets, and 11.6 ps later with
+   it on all 268.
+10. Route clean first, then block beside the clock wires that changed wires ran beside, and call
+    the router again from its wires. The router left its wires on the new blockages (352
+    markers). Routed again from the start around those 866 blockages: 96 markers, with 222
+    runs still beside 126 clock wires.
+
+11. As 6, with the room on M4 and M5 only and M6 blocked up to the new cells: 12 attempts, and
+    the last stopped with a tap buffer's input left without pin access.
+
+No trial was kept, and the route stage is 3428f34's. The mechanism is that the held clock
+nets lose their double-spacing routing rule as special wires. The tap buffers must sit beside
+the output-stage registers, and those registers stand among the slope port gate's trunks.
+Trial 6 comes within 0.1 ps. The next step is to move the patch group and the taps' long
+runs off those trunks, for example by a placement region for the patch group away from
+x = 229 to 300 um, and then to route with trial 6's blockages.
+
+The row stays in signoff/pending.

@@ -47,3 +47,11 @@ date,design,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizati
 2026-12-24,levanzo_mvm_eco,free stretches of two tracks; none within 3 um of a new cell,route,,,,,120,,,74 markers on the kept placement; from a fresh placement 12 attempts without a clean route; not kept
 2026-12-24,levanzo_mvm_eco,free stretches of two tracks beside clock trunks only (nets that drive a clock buffer or gate),route,,,,,91,,,1556 trunk wires; kept placement; markers where the tap nets pass the slope port gate's trunks (x 250-275 um y 0-25 um)
 2026-12-24,levanzo_mvm_eco,free stretch of one track beside clock trunks only,route,,,,,50,,,kept placement; not kept
+2026-12-24,levanzo_mvm_eco,as trunks one track; whole stage from a fresh ECO placement,final,,,11.3,,0,,,routed after 10 attempts (642 s); flow setup +5.9 ps; sign-off timing files: port skew 37.4 ps (slope_port_q[26] 601.5 ps against 606.1); not kept
+2026-12-24,levanzo_mvm_eco,free stretch of one track beside every held clock wire of M4-M6; none within 3 um of a new cell; fresh placement,final,,,11.0,,0,,,routed after 10 attempts (486 s); flow setup +8.7 ps; sign-off timing files: port skew 37.1 ps against 37.0; tap wires still beside M6 trunks inside the 3 um room; not kept
+2026-12-24,levanzo_mvm_eco,as above with no blockage within 0.5 um of a new cell only,route,,,,,1662,,,12 attempts without a clean route; stopped
+2026-12-24,levanzo_mvm_eco,as above (3 um) with the changed nets kept to M2-M5,route,,,,,148,,,12 attempts without a clean route; stopped
+2026-12-24,levanzo_mvm_eco,rule of three times the spacing on M4-M6 for the changed nets,route,,,,,0,,,router keeps the rule from routed wires only: tap wires still at minimum spacing beside held M6 clock wires; not kept
+2026-12-24,levanzo_mvm_eco,clean route then blockages beside the clock wires that changed wires ran beside; router called again from its wires,route,,,,,352,,,the router left its wires on the new blockages; stopped
+2026-12-24,levanzo_mvm_eco,as above with the changed nets routed again from the start around those 866 blockages,route,,,,,96,,,222 changed runs still beside 126 clock wires; stopped
+2026-12-24,levanzo_mvm_eco,as one track beside every clock wire with the 3 um room on M4 and M5 only (M6 blocked up to the new cells),route,,,,,,,,12 attempts; the last stopped with a tap buffer's input without pin access; stopped
