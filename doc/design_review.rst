@@ -8,6 +8,7 @@ named as the testbench names them (``+test=NAME``). Rows CL-1 to CL-3 are findin
 sign-off runs after RTL freeze, of which the first two changed the layout. Rows EC-1 to EC-8
 are the review of the release 1.2 change (SAT_COMMANDS) before its first sign-off run: EC-1 to
 EC-5 were raised against the change's brief, and EC-6 to EC-8 by a review of the written plan.
+EC-9 was found by that sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -228,4 +229,15 @@ EC-5 were raised against the change's brief, and EC-6 to EC-8 by a review of the
        stage's registers, stand as a group 22 um west of those registers, and every new cell
        keeps two free sites either side.
      - the ECO route stage's attempts (runs record of the change)
+   * - EC-9
+     - Found by the change's first sign-off run, not by the review. In the scratch route the
+       held clock nets are special wires and lose their double-spacing rule, so the changed
+       nets take the tracks beside them. The tap nets put 60 fF on 163 clock nets, and the
+       slope port registers' clock comes 9.6 ps later: port skew 40.6 ps against 37.0 ps.
+     - serious
+     - Open. Eleven route trials with blockages beside the clock wires, a wider spacing rule
+       on the changed nets or a second routing round did not close it. The best routed at
+       37.1 ps. Next: move the patch group off the slope port gate's trunks.
+     - clocks of the change's sign-off run (signoff/pending); the runs record of the change,
+       sections on the port skew
 

@@ -84,7 +84,7 @@ integration notes for the chip team are in doc/integration.rst.
 | Equivalence of the last netlists | proved | partition 327 s, top 12 s | `make signoff` |
 | Mutants caught | 85% over all modules, 70% in control | top 28/30 and 18/20, partition 27/30 and 18/20 | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| CI time | about 30 minutes | 26 min 41 s (commit 2d90db7) | `.ci/run` in a fresh clone |
+| CI time | about 30 minutes | 26 min 41 s for release 1.1's checks (commit 2d90db7); 3,286 s (55 min) with release 1.2's lane run last (CI of the landing of 3428f34): missed. The lane now runs beside the top's checks, not timed yet | `.ci/run` in a fresh clone, CI on landing |
 | Hand-off constraints | stand alone, every endpoint constrained | no file sourced, one per mode at SS, TT and FF; the flow's timer on the hand-off folder gives its final timing to 0.00 ps; OpenSTA leaves no endpoint unconstrained, and with the flow's timer set to its input model agrees within 0.15 ps on every worst slack but the top's shift (Known weaknesses) | `make handoff-check` (runs/2026-12-24_timer_comparison.rst) |
 | Timing views of every mode | match the netlist | within 2.0 ps per port group, but for the resets, the scan ends in func and 8.3 ps on AXI4-Lite (Known weaknesses) | `make view-check` |
 | Skew the chip may add, axi_clk to core_clk | established | axi_clk at most 59.5 ps early or 77.5 ps late | `make flat-timing` |
@@ -163,9 +163,14 @@ Yosys, Verilator and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
 with the mutants at the top, the four-state reset check, the flow at full size to GDS at both
 levels, the floorplan and scan checks, `signoff run --early` on each placed layout,
 `signoff run --only routing,slack` on each routed layout, the partition's cell shares, and the
-equivalence of both levels' final netlists. The function checks, the flow and the partition's
+equivalence of both levels' final netlists, and release 1.2's lane: the patched tree and its
+bench, the ECO stages at full size with the router's DRC, `signoff run --only slack` on the ECO
+layout and the ECO's equivalence. The function checks, the flow and the partition's
 layout checks run in three lanes side by side with pinned cores (scripts/ci.sh), and each check
-reports and counts on its own. It ends on a line `ci: N passed, M failed`. In a fresh clone of
+reports and counts on its own. It ends on a line `ci: N passed, M failed`. With release 1.2's
+lane run after the top's checks, CI on the landing of 3428f34 passed in 3,286 s, over the 30
+minutes asked. The lane now starts when the top's layout is done and runs beside its checks,
+with the cores oversubscribed. Its time is not known until CI runs on this landing. In a fresh clone of
 commit 2d90db7, `.ci/run` gave `ci: 15 passed, 0 failed` in 26 minutes 41 seconds, beside
 DRC draws of the partition on three cores; the partition's equivalence at three threads ended
 it, and it now runs on six after the top's mutants. build/ may be a link to a cache folder;
@@ -181,10 +186,20 @@ GDS to the same bytes as this checkout's build.
   which read no new register; the patched bench runs on the ECO netlist only in sign-off's gate
   simulation. The flow's extraction of the ECO database, read from its DEF, differs from
   release 1.1's on 6,723 nets (226 clock nets) although only 68 existing nets changed in the
-  DEF: the stream scan hops read up to 4.7 ps more capture latency in the flow, and the cause
-  was not traced. The ECO route needed nine placement attempts to give every new pin access
-  past the held wires. CI with the ECO lane was not timed here and is expected to pass 30
-  minutes (the ECO stage about 13 minutes and its slack check about 14 after the top's layout).
+  DEF. The stream scan hops read up to 4.7 ps more capture latency in the flow. Most of it is
+  coupling to the new wires: 1,031 nets of release 1.1 couple to a new or rerouted net in the
+  flow's extraction, and 2,352 in sign-off's. The rest was not traced. The ECO route needed
+  nine placement attempts to give every new pin access past the held wires.
+- Release 1.2's port skew (40.6 ps against 37.0 at SS) comes from the scratch route. The held
+  clock nets are special wires there and lose their double-spacing rule, so the tap nets run
+  on the tracks beside the slope port gate's output and the trunks above it. That coupling is
+  60 fF on 163 clock nets. Eleven route trials with blockages beside the clock wires, a wider
+  spacing rule or a second routing round did not fix it. The best one routed and read 37.1 ps;
+  the others did not route in the patch group. Release 1.2 run record, sections on the port
+  skew.
+- CI with release 1.2's lane took 3,286 s on the landing of 3428f34, over the 30 minutes
+  asked. The lane now runs beside the top's checks, and its time will be known from CI on this
+  landing.
 
 - The top's hold slack at FF is +7.1 ps, below the +10.7 ps of the run before the closure. It
   is set by the scan hops between stream slices, where sign-off's extraction reads hold up to
