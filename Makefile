@@ -224,7 +224,7 @@ clean-part clean-top: clean-%:
 step_make = $(MAKE)
 signoff_steps := part-final top-final handoff handoff-check view-check part-check top-check sim4 flat-timing equiv-part \
                  equiv-top check-shares scan-shift scan-capture gls-bist bist-map bist-map-gls gls-activity \
-                 check-power check-ir handoff-tables eco-final eco-scan-shift eco-scan-shift-stale eco-scan-capture \
+                 check-power check-ir handoff-tables eco-synth eco-final eco-scan-shift eco-scan-shift-stale eco-scan-capture \
                  eco-gls-bist eco-bist-map-gls eco-sim4 eco-equiv eco-flat-timing eco-gls-activity eco-check-shares \
                  eco-check-power eco-check-ir eco-handoff eco-handoff-check eco-view-check
 SIGNOFF_JOBS ?= 6
