@@ -343,3 +343,58 @@ runs off those trunks, for example by a placement region for the patch group awa
 x = 229 to 300 um, and then to route with trial 6's blockages.
 
 The row stays in signoff/pending.
+
+More DRC draws
+--------------
+
+Four more draws of the same ECO GDS (sums as above), ``signoff run
+signoff/levanzo_mvm_eco.toml --only drc -j 3 --seed N`` with seeds 1, 3, 4 and 6, two at a
+time. Each drew 308 of the 1,539 windows, ran 53 to 56 minutes and passed, with no marker
+beyond the stock classes. ``make eco-drc-windows`` over the seven draws (the whole run's
+default draw and seeds 1 to 6) gave:
+
+::
+
+    levanzo_mvm: 7 runs, 882 of 1539 windows checked (57.3%)
+    eco windows: 201 cells added, 269 nets rerouted or new, 53 windows of 57 x 27 hold them
+    eco windows: 51 of 53 checked by 7 draws
+    window   2   2  x   19.747 y   19.920  -
+    window   8   2  x   78.988 y   19.920  -
+
+Windows (2, 2) and (8, 2), in the band at x = 19.7 to 29.6 um and 79.0 to 88.9 um, y = 19.9
+to 29.9 um, were not drawn. (2, 2) holds wires of the change only, and (8, 2) one repeater of
+the crossing (load_slew67240) and its wires. The draws
+are random, so each window has about one chance in five per draw.
+
+Clean checkout
+--------------
+
+``make THREADS=8 signoff`` in a fresh clone of commit 3428f34 with an empty build folder took
+16,110 s. Both levels rebuilt to release 1.1's sums. The ECO's route took 9 attempts, 624 s,
+and its final DEF and GDS came out byte-identical to the main checkout's
+(``fc53faf6...``, ``a02fa486...``). Every project step passed. The three sign-off runs
+ended::
+
+    SIGNOFF PASS mvm_partition: 27 passed
+    SIGNOFF PASS levanzo_mvm: 28 passed
+    ERROR gatesim      12 of 13 items passed
+            error synth/build: files.synth: there is no file build/levanzo_mvm_eco/synth/synth.v
+    OPEN  clocks       31 of 33 items passed   (the port skew row)
+    FAIL  goals        16 of 18 items passed
+            fail nets_rerouted/max: 269 (at most 68)
+            fail pending/nets_rerouted: nothing fails under the pending row levanzo_mvm_eco:goals:nets_rerouted: remove the row
+    SIGNOFF FAIL levanzo_mvm_eco (not signed off): 24 passed; failed: gatesim, size, equiv, goals; open: clocks
+
+Two faults of the project showed here that the main checkout's run did not:
+
+- make signoff never built the patched top's synthesis (``make eco-synth``), which the ECO
+  configuration reads as files.synth, so gatesim, size and equiv could not run. Commit
+  4726247 adds the step. In the same clone, ``make eco-synth`` followed by ``signoff run
+  signoff/levanzo_mvm_eco.toml --only size,equiv,gatesim -j 8`` gave PASS size (2 items),
+  equiv (6) and gatesim (24).
+- The pending row of the goal named it without its bound, so it did not match the item
+  nets_rerouted/max. The row now names the item.
+
+Setup, hold, slack, electrical, frozen, lvs, drc, mutants (survivors as before, 105 among
+them), levels and the rest passed. ``signoff run --release`` on the ECO configuration was not
+run, since it cannot pass with the two rows open.

@@ -21,13 +21,23 @@ added (the patch, 45 tap buffers beside the registers it reads, 45 repeaters), 6
 routed again on M2 to M6 with every other wire held, no cell of release 1.1 moved, resized or
 removed (runs/2026-12-24_release_1.2_eco.rst, doc/plan.rst Release 1.2 engineering change).
 Its sign-off configuration is signoff/levanzo_mvm_eco.toml, with a frozen table and the plan's
-goals. **Release 1.2 is not signed off.** Its whole sign-off run in the main checkout gave SIGNOFF
-FAIL with 27 checks passed and three failed: port skew at SS (40.6 ps against 37.0 ps on a slope
-port register, listed in signoff/pending), the goal nets_rerouted (the figure counts the 201
-new nets too, listed), and levels, since that run found no whole partition run under
-build/signoff, which make signoff puts first. `make signoff` from a clean checkout with the
-change, and `signoff run --release` on its configuration, have not been run; `signoff run
---release` on the partition passed (29 checks) on the same build.
+goals. **Release 1.2 is not signed off.** `make THREADS=8 signoff` in a fresh clone of commit
+3428f34 with an empty build folder took 16,110 s (runs/2026-12-24_release_1.2_eco.rst, Clean
+checkout). It rebuilt both levels to release 1.1's sums below, and the ECO to the main
+checkout's bytes (final DEF `fc53faf6...`, GDS `a02fa486...`). Every project step passed. It
+gave `SIGNOFF PASS mvm_partition: 27 passed` and `SIGNOFF PASS levanzo_mvm: 28 passed`, and
+`SIGNOFF FAIL levanzo_mvm_eco` with 24 checks passed:
+- gatesim, size and equiv could not run. make signoff did not build the patched top's
+  synthesis, which that configuration reads. Commit 4726247 adds the step. In the same clone,
+  `make eco-synth` followed by `signoff run --only size,equiv,gatesim` then passed all three
+  (2, 6 and 24 items).
+- goals failed on nets_rerouted, 269 against 68, as listed. Its pending row named the goal
+  without its bound and did not match. The row is corrected.
+- clocks is open on the listed port skew, 40.6 ps against 37.0.
+
+Setup, hold, DRC, frozen, LVS, levels and the rest passed as in the main checkout's run.
+`signoff run --release` on the ECO configuration was not run: it cannot pass with two rows
+open. The cause of the port skew is found but not fixed (Known weaknesses).
 
 **Status: signed off at both levels. Release 1.1 is commit 7fe87ff.** It changes views,
 scripts, benches and documents only: the hand-off constraints stand alone, one file for each
@@ -104,7 +114,7 @@ of the commit that adds this table (runs/2026-12-24_release_1.2_eco.rst):
 | Memory BIST through the TAP | every macro, ECO netlist | 80 of 80; fail map 8 of 8 | `make eco-gls-bist`, `eco-bist-map-gls` |
 | Flat timing | slack at least 0, skew at most 120 ps | reg-reg +7.9 ps (SS), +10.8 ps (FF), skew 84.6 / 41.5 ps; axi_clk 47.8 ps early or 75.3 ps late at most | `make eco-flat-timing` |
 | Power, gated flops, drop | as release 1.1 | idle 3.2%, half 53.4%; 99.8% gated; 1.74% VDD at 1.25 x | `make eco-check-power`, `eco-check-shares`, `eco-check-ir` |
-| DRC of the change | every window with an added cell or rerouted wire | 0 markers beyond the stock classes on 3 draws (default, seeds 5 and 2); 48 of the 53 windows that hold the change checked, 5 not | sign-off drc, `make eco-drc-windows` |
+| DRC of the change | every window with an added cell or rerouted wire | 0 markers beyond the stock classes on 9 draws (default, seeds 1 to 8); 51 of the 53 windows that hold the change checked by the first 7, (2, 2) and (8, 2) not | sign-off drc, `make eco-drc-windows` |
 | Hand-off of release 1.2 | as release 1.1's | 46 files; hand-off check and view check pass | `make eco-handoff`, `eco-handoff-check`, `eco-view-check` |
 | Mutants, coverage | as release 1.1 | 28/30 and 17/20; 100% lines and branches | sign-off mutants, coverage |
 
