@@ -398,3 +398,7 @@ Two faults of the project showed here that the main checkout's run did not:
 Setup, hold, slack, electrical, frozen, lvs, drc, mutants (survivors as before, 105 among
 them), levels and the rest passed. ``signoff run --release`` on the ECO configuration was not
 run, since it cannot pass with the two rows open.
+
+Seeds 7 and 8 (also PASS, no marker beyond the stock classes) drew 40 of the 53 windows
+between them, but neither (2, 2) nor (8, 2): after nine draws, 51 of the 53 windows that hold
+the change are checked.

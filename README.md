@@ -114,7 +114,7 @@ of the commit that adds this table (runs/2026-12-24_release_1.2_eco.rst):
 | Memory BIST through the TAP | every macro, ECO netlist | 80 of 80; fail map 8 of 8 | `make eco-gls-bist`, `eco-bist-map-gls` |
 | Flat timing | slack at least 0, skew at most 120 ps | reg-reg +7.9 ps (SS), +10.8 ps (FF), skew 84.6 / 41.5 ps; axi_clk 47.8 ps early or 75.3 ps late at most | `make eco-flat-timing` |
 | Power, gated flops, drop | as release 1.1 | idle 3.2%, half 53.4%; 99.8% gated; 1.74% VDD at 1.25 x | `make eco-check-power`, `eco-check-shares`, `eco-check-ir` |
-| DRC of the change | every window with an added cell or rerouted wire | 0 markers beyond the stock classes on 9 draws (default, seeds 1 to 8); 51 of the 53 windows that hold the change checked by the first 7, (2, 2) and (8, 2) not | sign-off drc, `make eco-drc-windows` |
+| DRC of the change | every window with an added cell or rerouted wire | 0 markers beyond the stock classes on 9 draws (default, seeds 1 to 8); 51 of the 53 windows that hold the change checked, (2, 2) and (8, 2) not drawn by any | sign-off drc, `make eco-drc-windows` |
 | Hand-off of release 1.2 | as release 1.1's | 46 files; hand-off check and view check pass | `make eco-handoff`, `eco-handoff-check`, `eco-view-check` |
 | Mutants, coverage | as release 1.1 | 28/30 and 17/20; 100% lines and branches | sign-off mutants, coverage |
 
