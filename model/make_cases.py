@@ -36,7 +36,16 @@ FRAMES = [
     ("unrounded_cmd", 0xC00C, 0, 15, 15, 3, 12, 0, 0, True),
     ("pol_shift_45", 0xD00D, 0, 0, 0, 32767, 12000, 45, ("fit", 0), False),
     ("cmd_shift_50", 0xE00E, 0, 0, 0, 32767, 12000, ("fit", 0), 50, False),
+    ("saturate_all", 0xF00F, 0, 0, 0, 32767, 12000, ("fit", 0), 0, False),
+    ("rails", 0x1111, 0, 15, 15, 3, 12, 0, 0, True),
 ]
+
+# Commands pinned to a value by moving slopes that only their own row of R weighs. The
+# rails frame puts two commands exactly on the rails, which are not clipped, and two one
+# step beyond them.
+PINNED = {
+    "rails": {100: 32767, 201: -32768, 302: 32768, 403: -32769},
+}
 
 TARGET = 1 << 14
 
@@ -65,6 +74,25 @@ def ties(sums, shift):
     return int(np.count_nonzero((sums & ((1 << shift) - 1)) == (1 << (shift - 1))))
 
 
+def pin_commands(r, s_pol, pinned):
+    """Slopes moved so that the unshifted sums of the pinned rows take their values."""
+    rows = list(pinned)
+    weights = r[rows].astype(np.int64)
+    s_pol = s_pol.copy()
+    for k, row in enumerate(rows):
+        own = weights[k] != 0
+        for other in range(len(rows)):
+            if other != k:
+                own &= weights[other] == 0
+        columns = np.flatnonzero(own)[:2]
+        missing = pinned[row] - int(weights[k] @ s_pol)
+        step = int(weights[k, columns[0]])
+        first = missing // step // 2
+        s_pol[columns[0]] += first
+        s_pol[columns[1]] += (missing - first * step) // int(weights[k, columns[1]])
+    return s_pol
+
+
 def build(spec):
     name, seed, two_sensor, d_scale, r_scale, a_limit, s_limit, pol_setting, cmd_setting, cancel = spec
     rng = np.random.default_rng(seed)
@@ -77,6 +105,8 @@ def build(spec):
     if cancel:
         noise = rng.integers(-s_limit, s_limit + 1, model.SLOPES)
         noise[model.SENSOR_SLOPES:] = -noise[:model.SENSOR_SLOPES]
+        if name in PINNED:
+            noise = pin_commands(model.matrix_r(seed, r_scale), noise, PINNED[name])
         s = model.sat16(noise - d_a)
     s_pol = model.sat16(s + d_a)
     cmd_sums = model.second_sums(model.matrix_r(seed, r_scale), s_pol, two_sensor)
@@ -97,9 +127,13 @@ def build(spec):
         "c zero": int(np.count_nonzero(c == 0)),
         "c sat": int(np.count_nonzero((c == 32767) | (c == -32768))),
         "c ties": ties(result["cmd_sums"], cmd_shift),
+        "c clipped": result["clipped"],
     }
+    for row, value in PINNED.get(name, {}).items():
+        if model.rnd(int(result["cmd_sums"][row]), cmd_shift) != value:
+            raise ValueError(f"{name}: command {row} is not pinned at {value}")
     header = np.zeros(model.HEADER_WORDS, dtype=np.int64)
-    header[:7] = [seed & 0xFFFF, seed >> 16, two_sensor, pol_shift, cmd_shift, d_scale, r_scale]
+    header[:8] = [seed & 0xFFFF, seed >> 16, two_sensor, pol_shift, cmd_shift, d_scale, r_scale, result["clipped"]]
     header[15] = model.RECORD_MAGIC
     record = np.concatenate([header, a, s, c]) & 0xFFFF
     return record, stats

@@ -81,6 +81,11 @@ def sat16(x):
     return min(max(x, -32768), 32767)
 
 
+def clipped(x):
+    """Commands that sat16 changes: a value exactly on a rail is not clipped."""
+    return int(np.count_nonzero((np.asarray(x) > 32767) | (np.asarray(x) < -32768)))
+
+
 def first_sums(d, a):
     return d.astype(np.int64) @ np.asarray(a, dtype=np.int64)
 
@@ -100,9 +105,10 @@ def frame(seed, two_sensor, pol_shift, cmd_shift, d_scale, r_scale, a, s):
     d_a = sat16(rnd(pol_sums, pol_shift))
     s_pol = sat16(s + d_a)
     cmd_sums = second_sums(r, s_pol, two_sensor)
-    c = sat16(rnd(cmd_sums, cmd_shift))
+    rounded = rnd(cmd_sums, cmd_shift)
+    c = sat16(rounded)
     return {"pol_sums": pol_sums, "dA": d_a, "s_pol": s_pol,
-            "cmd_sums": cmd_sums, "c": c}
+            "cmd_sums": cmd_sums, "c": c, "clipped": clipped(rounded)}
 
 
 # stream layout
@@ -200,6 +206,10 @@ def cmd_beats(c):
 
 # registers and boundary copies
 
+OKAY = 0
+SLVERR = 2
+
+
 class Block:
     """CTRL, the boundary copies and the frame counts as seen through the registers."""
 
@@ -209,6 +219,7 @@ class Block:
         self.active = 0
         self.frames = 0
         self.cmd_beats = 0
+        self.sat_commands = 0
 
     def write_ctrl(self, data, strobe=0xF):
         for byte in range(4):
@@ -224,6 +235,7 @@ class Block:
         self.active = 0
         self.frames = 0
         self.cmd_beats = 0
+        self.sat_commands = 0
 
     def boundary(self):
         """Take the boundary if run is set: returns (two_sensor, pol_shift, cmd_shift) or None."""
@@ -232,10 +244,40 @@ class Block:
         self.active = (self.ctrl & 0x003F3F02) | 1
         return ((self.ctrl >> 1) & 1, (self.ctrl >> 8) & 0x3F, (self.ctrl >> 16) & 0x3F)
 
-    def complete(self):
+    def complete(self, clipped=0):
         self.active &= ~1
         self.frames = (self.frames + 1) & 0xFFFFFFFF
         self.cmd_beats = (self.cmd_beats + CMD_BEATS) & 0xFFFFFFFF
+        self.sat_commands = clipped
+
+    def abandon(self):
+        """A frame that a BIST hold ends is not counted and changes no count."""
+        self.active &= ~1
+
+    def read(self, address, status=0, stream_beats=0, vector_beats=0):
+        """Data and response of a register read; the beat counts and STATUS come from the caller."""
+        index = (address & 0xFF) >> 2
+        values = {
+            0: self.ctrl,
+            1: self.active,
+            2: status,
+            3: self.frames,
+            4: stream_beats & 0xFFFF,
+            5: vector_beats,
+            6: self.cmd_beats,
+            7: self.config(),
+            8: self.sat_commands,
+        }
+        if index not in values:
+            return 0, SLVERR
+        return values[index], OKAY
+
+    def write(self, address, data, strobe=0xF):
+        """Response of a register write: only CTRL takes one."""
+        if (address & 0xFF) >> 2 == 0:
+            self.write_ctrl(data, strobe)
+            return OKAY
+        return SLVERR
 
     def config(self):
         return (row_groups(self.lanes) << 8) | self.lanes
@@ -275,6 +317,7 @@ def read_cases(path):
             "cmd_shift": int(record[4]),
             "d_scale": int(record[5]),
             "r_scale": int(record[6]),
+            "clipped": int(record[7]),
             "a": signed[HEADER_WORDS:HEADER_WORDS + ROWS],
             "s": signed[HEADER_WORDS + ROWS:HEADER_WORDS + ROWS + SLOPES],
             "c": signed[HEADER_WORDS + ROWS + SLOPES:],
@@ -328,8 +371,14 @@ def main(argv=None):
     for number, case in enumerate(cases):
         result = frame_of_case(case)
         wrong = int(np.count_nonzero(result["c"] != case["c"]))
-        failures += wrong
-        print(f"frame {number}: {'ok' if not wrong else f'{wrong} commands differ'}")
+        miscounted = result["clipped"] != case["clipped"]
+        failures += wrong + miscounted
+        if wrong:
+            print(f"frame {number}: {wrong} commands differ")
+        elif miscounted:
+            print(f"frame {number}: {case['clipped']} clipped commands in the record, {result['clipped']} in the model")
+        else:
+            print(f"frame {number}: ok")
     return 1 if failures else 0
 
 

@@ -46,7 +46,8 @@ module axi_regs
   input  logic [BEAT_BITS-1:0] stream_beats,
   input  logic [7:0] applied_beats,
   input  logic [9:0] slope_beats,
-  input  logic [31:0] cmd_beats
+  input  logic [31:0] cmd_beats,
+  input  logic [9:0] sat_commands
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -160,6 +161,7 @@ module axi_regs
       6'd5: read_value = {6'd0, slope_beats, 8'd0, applied_beats};
       6'd6: read_value = cmd_beats;
       6'd7: read_value = {16'd0, 8'(ROW_GROUPS), 8'(LANES)};
+      6'd8: read_value = {22'd0, sat_commands};
       default: read_value = '0;
     endcase
   end
@@ -170,7 +172,7 @@ module axi_regs
       rresp_q <= OKAY;
     end else if (read_accept) begin
       rdata_q <= read_value;
-      rresp_q <= (s_axi_araddr[7:2] > 6'd7) ? SLVERR : OKAY;
+      rresp_q <= (s_axi_araddr[7:2] > 6'd8) ? SLVERR : OKAY;
     end
   end
 

@@ -85,6 +85,7 @@ module levanzo_mvm
   logic frame_done;
   logic cmd_pop;
   logic [31:0] cmd_beats;
+  logic [9:0] sat_commands;
 
   // BIST
   logic bist_request;
@@ -230,12 +231,14 @@ module levanzo_mvm
     .partition_active(partition_active),
     .cmd_shift(cmd_shift),
     .held(held),
+    .frame_active(frame_active),
     .cmd_data(cmd_data),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .frame_done(frame_done),
     .cmd_pop(cmd_pop),
-    .cmd_beats(cmd_beats)
+    .cmd_beats(cmd_beats),
+    .sat_commands(sat_commands)
   );
 
   axi_regs u_axi_regs (
@@ -277,7 +280,8 @@ module levanzo_mvm
     .stream_beats(stream_beats),
     .applied_beats(applied_beats),
     .slope_beats(slope_beats),
-    .cmd_beats(cmd_beats)
+    .cmd_beats(cmd_beats),
+    .sat_commands(sat_commands)
   );
 
   tap_ctrl u_tap_ctrl (

@@ -15,6 +15,7 @@ module reduce_out
   input  logic [PARTITIONS-1:0] partition_active,
   input  logic [5:0] cmd_shift,
   input  logic held,
+  input  logic frame_active,
 
   output logic [63:0] cmd_data,
   output logic cmd_valid,
@@ -22,7 +23,8 @@ module reduce_out
 
   output logic frame_done,
   output logic cmd_pop,
-  output logic [31:0] cmd_beats
+  output logic [31:0] cmd_beats,
+  output logic [9:0] sat_commands
 );
 
   localparam int RING_BEATS = BUFFER_BEATS - 1;
@@ -62,6 +64,10 @@ module reduce_out
   logic shift_zero_q;
   logic [5:0] shift_q;
   logic [15:0] command;
+  logic clipped;
+  logic [9:0] sat_count_q;
+  logic [9:0] sat_total;
+  logic [9:0] sat_commands_q;
 
   logic [INDEX_BITS-1:0] index_q;
   logic [47:0] pack_q;
@@ -163,6 +169,28 @@ module reduce_out
     end
   end
 
+  // Clipped commands are counted through the frame. The count of a completed
+  // frame is kept at the edge at which the sequencer counts the frame, and the
+  // running count restarts at every frame's last command, counted or not.
+  assign clipped = valid_shifted_q & ((shifted_q > 48'sd32767) | (shifted_q < -48'sd32768));
+  assign sat_total = sat_count_q + {9'd0, clipped};
+
+  always_ff @(posedge reduce_clk) begin
+    if (reset_q || frame_done) begin
+      sat_count_q <= '0;
+    end else begin
+      sat_count_q <= sat_total;
+    end
+  end
+
+  always_ff @(posedge reduce_clk) begin
+    if (reset_q) begin
+      sat_commands_q <= '0;
+    end else if (frame_done && frame_active) begin
+      sat_commands_q <= sat_total;
+    end
+  end
+
   // pack four commands a beat
   assign write = valid_shifted_q & ~reset_q & (index_q[1:0] == 2'd3);
 
@@ -256,6 +284,7 @@ module reduce_out
 
   assign cmd_data = out_q;
   assign cmd_beats = cmd_beats_q;
+  assign sat_commands = sat_commands_q;
 
   buffer_never_overflows : assert property (@(posedge core_clk) disable iff (reset_q !== 1'b0 || core_reset_n_sync !== 1'b1)
     !ring_write || ring_read || fill_q < FILL_BITS'(RING_BEATS));

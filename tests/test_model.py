@@ -208,6 +208,24 @@ def test_boundary_copies():
     assert block.boundary() is None
 
 
+def test_sat_commands_register():
+    block = model.Block(lanes=12)
+    assert block.read(0x20) == (0, model.OKAY)
+    block.complete(model.clipped(np.array([32767, 32768, -32768, -32769, 0, 1 << 40])))
+    assert block.read(0x20) == (3, model.OKAY)
+    assert block.read(0x23) == (3, model.OKAY)
+    assert block.read(0x0C) == (1, model.OKAY)
+    assert block.write(0x20, 0xFFFF_FFFF) == model.SLVERR
+    assert block.read(0x20) == (3, model.OKAY)
+    for address in (0x24, 0x27, 0x80, 0xFC):
+        assert block.read(address) == (0, model.SLVERR)
+    block.abandon()
+    assert block.read(0x20) == (3, model.OKAY)
+    assert block.read(0x0C) == (1, model.OKAY)
+    block.core_reset()
+    assert block.read(0x20) == (0, model.OKAY)
+
+
 # case files
 
 def test_case_file_matches_model():
@@ -218,7 +236,27 @@ def test_case_file_matches_model():
     cases = model.read_cases(CASES)
     assert len(cases) == len(make_cases.FRAMES)
     for case in cases:
-        assert mismatches(case["c"], model.frame_of_case(case)["c"]) == []
+        result = model.frame_of_case(case)
+        assert mismatches(case["c"], result["c"]) == []
+        assert case["clipped"] == result["clipped"]
+
+
+def test_pool_covers_clipping():
+    cases = model.read_cases(CASES)
+    seen = []
+    for case in cases:
+        result = model.frame_of_case(case)
+        rounded = model.rnd(result["cmd_sums"], case["cmd_shift"])
+        seen.append((case, result["clipped"], int(np.count_nonzero(rounded > 32767)),
+                     int(np.count_nonzero(rounded < -32768)),
+                     int(np.count_nonzero((rounded == 32767) | (rounded == -32768)))))
+    counts = {clipped for _, clipped, _, _, _ in seen}
+    assert 0 in counts and model.ROWS in counts
+    assert any(0 < clipped < model.ROWS for clipped in counts)
+    assert any(high and low for _, _, high, low, _ in seen)
+    assert any(case["two_sensor"] and clipped for case, clipped, _, _, _ in seen)
+    assert all(clipped == 0 for case, clipped, _, _, _ in seen if case["cmd_shift"] >= 44)
+    assert any(rail and case["cmd_shift"] < 44 for case, _, _, _, rail in seen)
 
 
 def test_case_file_is_up_to_date(tmp_path):
