@@ -80,8 +80,8 @@
       "+test=axi",
       "+test=bist",
       "+test=tap_reset",
-      "+test=bist_fault +sram_fault=u_part[2],g_bank[0].g_sram[3] +sram_stuck=0 +fault_macro=23",
-      "+test=bist_fault +sram_fault=u_part[3],u_slope +sram_stuck=1 +fault_macro=39"
+      "+test=bist_reset_capture +sram_fault=u_part[2],g_bank[0].g_sram[3] +sram_stuck=0 +fault_macro=23",
+      "+test=bist_reset_stopped +sram_fault=u_part[3],u_slope +sram_stuck=1 +fault_macro=39"
     ]
   },
   "spec": "doc/interface.rst",

@@ -46,6 +46,12 @@ module mbist_ctrl
   logic capture_clk;
   logic [PARTITIONS-1:0] done_return [1:RETURN_DEPTH];
   logic [PARTITIONS-1:0][9:0] fail_return [1:RETURN_DEPTH];
+  logic running_seen;
+  logic done_seen;
+  logic [3:0] done_age_q;
+  logic done_shown;
+  logic fail_tck_clk;
+  logic [10*PARTITIONS-1:0] fail_tck_q;
 
   // request from the TAP
   sync_cell #(.ASYNC_CLEAR(1'b0)) u_request_sync (
@@ -130,10 +136,10 @@ module mbist_ctrl
   assign done = done_q;
   assign failure = |fail_q;
   assign refused = refused_q;
-  assign fail_bits = fail_q;
 
-  // Flags to the TAP, each from a register of its own. running is
-  // registered, so that its synchronizer sees one signal and no glitch.
+  // Flags to the TAP, each from a register of its own into a two-stage
+  // synchronizer on tck. running is registered, so that its synchronizer
+  // sees one signal and no glitch.
   always_ff @(posedge core_clk) begin
     running_q <= hold_q & ~done_q;
   end
@@ -142,14 +148,14 @@ module mbist_ctrl
     .clk(tck),
     .clear_n(1'b1),
     .d(running_q),
-    .q(status_flags[0])
+    .q(running_seen)
   );
 
   sync_cell #(.ASYNC_CLEAR(1'b0)) u_done_sync (
     .clk(tck),
     .clear_n(1'b1),
     .d(done_q),
-    .q(status_flags[1])
+    .q(done_seen)
   );
 
   sync_cell #(.ASYNC_CLEAR(1'b0)) u_hold_sync (
@@ -165,5 +171,47 @@ module mbist_ctrl
     .d(refused_q),
     .q(status_flags[3])
   );
+
+  // The fail bits in the tck domain. done_q and fail_q are set at one core
+  // edge and are cleared together, only by a core reset. fail_tck_q copies
+  // fail_q at the first tck edge at which done_seen reads 1, when fail_q has
+  // been steady for a tck period or more. done_age_q counts the tck edges
+  // since then, and done is shown only once done_seen has also read 1 at
+  // the third edge after the copy: done_seen then reports done_q as it
+  // stood one tck period after the copy, so no core reset can have changed
+  // fail_q while it was copied. A copy that met a reset is cleared with
+  // done_age_q at the first edge at which done_seen reads 0, before it is
+  // shown. done and the fail bits shown to the TAP therefore always belong
+  // to one state: the run's results, or the cleared state with every bit 0.
+  always_ff @(posedge tck) begin
+    if (!done_seen) begin
+      done_age_q <= '0;
+    end else begin
+      done_age_q <= {done_age_q[2:0], 1'b1};
+    end
+  end
+
+  clock_gate u_fail_tck_gate (
+    .clk(tck),
+    .enable(~(done_seen & done_age_q[0])),
+    .test_enable(test_mode),
+    .gclk(fail_tck_clk)
+  );
+
+  always_ff @(posedge fail_tck_clk) begin
+    if (!done_seen) begin
+      fail_tck_q <= '0;
+    end else begin
+      fail_tck_q <= fail_q;
+    end
+  end
+
+  assign done_shown = done_seen & done_age_q[3];
+
+  // running is shown until done is, so that BIST_STATUS never reads
+  // running 0 and done 0 between them in a hold
+  assign status_flags[0] = running_seen | (done_seen & ~done_age_q[3]);
+  assign status_flags[1] = done_shown;
+  assign fail_bits = done_shown ? fail_tck_q : '0;
 
 endmodule

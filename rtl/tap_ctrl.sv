@@ -131,9 +131,9 @@ module tap_ctrl
       if (select_idcode) begin
         data_shift_q <= STATUS_BITS'(IDCODE_VALUE);
       end else if (select_status) begin
-        // fail bits read 0 until the synchronized done reads 1, after which
-        // they no longer change
-        data_shift_q <= {status_flags[1] ? fail_bits : (STATUS_BITS - 4)'(0), status_flags};
+        // tck-domain registers of mbist_ctrl: the fail bits read 0 while
+        // done reads 0, and belong to the same state as done
+        data_shift_q <= {fail_bits, status_flags};
       end else if (select_control) begin
         data_shift_q <= STATUS_BITS'(bist_request_q);
       end else begin

@@ -81,8 +81,8 @@ reason = "the BIST flags leave core registers into two-stage synchronizers on tc
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_ctrl.fail_q"]
-to = ["u_tap_ctrl.data_shift_q"]
-reason = "the TAP captures the fail bits only while the synchronized done reads 1, and they do not change once done is set"
+to = ["u_mbist_ctrl.fail_tck_q"]
+reason = "fail_q is set at the core edge that sets done_q and is cleared with it only by a core reset. fail_tck_q takes it at the first tck edge at which the synchronized done reads 1, a tck period or more after it settled, and the TAP is shown done and the fail bits only once the synchronized done still reads 1 three edges later, so a copy that met a core reset is cleared before any capture reads it (bench runs bist_reset_capture and bist_reset_stopped)"
 
 [[crossing]]
 scheme = "static"

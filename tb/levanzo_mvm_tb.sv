@@ -2346,10 +2346,7 @@ module levanzo_mvm_tb;
                        status[BIST_STATUS_BITS-1:4]));
   endtask
 
-  task automatic test_bist_fault();
-    int macro;
-    int cycles;
-    logic [BIST_STATUS_BITS-1:0] status;
+  task automatic read_fault_macro(output int macro);
     string given;
     macro = -1;
 
@@ -2363,8 +2360,11 @@ module levanzo_mvm_tb;
       report("+fault_macro=N with N from 0 to 79 is needed");
       end_run();
     end
-    start_up(1);
+  endtask
 
+  task automatic bist_fault_runs(input int macro);
+    int cycles;
+    logic [BIST_STATUS_BITS-1:0] status;
     bist_request(1, 1);
     wait_bist_done(tap_update_cycle, cycles);
     check_bist_fault("after the first run", macro);
@@ -2379,6 +2379,202 @@ module levanzo_mvm_tb;
     bist_request(1, 1);
     wait_bist_done(tap_update_cycle, cycles);
     check_bist_fault("after the second run", macro);
+  endtask
+
+  task automatic test_bist_fault();
+    int macro;
+    read_fault_macro(macro);
+    start_up(1);
+    bist_fault_runs(macro);
+  endtask
+
+  // BIST_STATUS captures around a core reset
+
+  typedef enum int {RESULTS, CLEARED, EITHER} capture_t;
+
+  function automatic logic [BIST_STATUS_BITS-1:0] fault_status(int macro);
+    logic [BIST_STATUS_BITS-1:0] status;
+    status = '0;
+    status[1] = 1'b1;
+    status[2] = 1'b1;
+    status[4 + macro] = 1'b1;
+    return status;
+  endfunction
+
+  // every bit of a capture belongs to the run's results or to the cleared state
+  task automatic check_capture(input string when, input logic [BIST_STATUS_BITS-1:0] status, input int macro,
+                               input capture_t allowed);
+    bit results;
+    bit cleared;
+    string seen;
+    string expected;
+    results = status === fault_status(macro);
+    cleared = status === '0;
+    seen = $sformatf("running %b done %b hold %b refused %b fail bits 0x%020h", status[0], status[1], status[2],
+                     status[3], status[BIST_STATUS_BITS-1:4]);
+    $display("BIST_STATUS %s: %s", when, seen);
+    case (allowed)
+      RESULTS: expected = $sformatf("done and hold 1 with macro %0d alone failing", macro);
+      CLEARED: expected = "every bit 0";
+      default: expected = $sformatf("done and hold 1 with macro %0d alone failing, or every bit 0", macro);
+    endcase
+    if (!((results && allowed != CLEARED) || (cleared && allowed != RESULTS)))
+      report($sformatf("BIST_STATUS %s: %s, expected %s", when, seen, expected));
+  endtask
+
+  task automatic core_reset_at(input realtime at, input int length);
+    #(at - $realtime);
+    core_rst_n = 0;
+    repeat (length) @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1;
+  endtask
+
+  // from the rising edge that leaves Capture-DR to Run-Test/Idle
+  task automatic tap_status_shift(output logic [BIST_STATUS_BITS-1:0] status);
+    logic ignored;
+    for (int i = 0; i < BIST_STATUS_BITS; i++) tap_step(i == BIST_STATUS_BITS - 1, 1'b0, status[i]);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  // A BIST_STATUS scan from Run-Test/Idle with a core reset asserted lead_ns before the capture
+  // edge, or after it for a negative lead. The capture edge is three tck edges on from Run-Test/Idle,
+  // and idle edges come first when the lead is longer.
+  task automatic status_capture_reset(input real lead_ns, output logic [BIST_STATUS_BITS-1:0] status);
+    realtime capture_at;
+    int idle;
+    idle = 0;
+    while (20.0 * idle + 60.0 < lead_ns) idle++;
+    tap_steps(0, 1);
+    capture_at = $realtime + 20.0 * idle + 60.0;
+    fork
+      core_reset_at(capture_at - lead_ns, 16);
+    join_none
+    tap_steps(0, idle);
+    tap_steps(1, 1);
+    tap_steps(0, 2);
+    if ($realtime < capture_at - 0.001 || $realtime > capture_at + 0.001)
+      report($sformatf("setup: capture edge at %0.3f ns, planned for %0.3f ns", $realtime, capture_at));
+    tap_status_shift(status);
+    wait (core_rst_n === 1'b1);
+    wait_cycles(4);
+  endtask
+
+  // reset leads in ns, from after the capture edge to five tck periods before it
+  real reset_leads [21] = '{-4.0, 0.5, 2.0, 4.5, 7.0, 9.5, 12.0, 14.5, 17.0, 19.5, 22.0, 24.5, 27.0, 29.5, 32.0,
+                          34.5, 37.0, 39.5, 44.0, 60.0, 100.0};
+
+  task automatic test_bist_reset_capture();
+    int macro;
+    int cycles;
+    logic [BIST_STATUS_BITS-1:0] status;
+    logic [127:0] data_out;
+    capture_t allowed;
+    read_fault_macro(macro);
+    start_up(1);
+    bist_fault_runs(macro);
+
+    // a fresh run for each lead; the request stays 1 across the reset, so no run follows it
+    foreach (reset_leads[i]) begin
+      if (i > 0) begin
+        bist_request(0, 0);
+        bist_request(1, 1);
+        wait_bist_done(tap_update_cycle, cycles);
+        bist_status_tap(status);
+        check_capture($sformatf("lead %0.1f ns, well before the core reset", reset_leads[i]), status, macro, RESULTS);
+      end
+
+      // The flags clear at the second core edge after the assertion, and a capture still may
+      // show the results until the third tck edge after that.
+      if (reset_leads[i] < period_ns) allowed = RESULTS;
+      else if (reset_leads[i] > 40.0 + 2.0 * period_ns) allowed = CLEARED;
+      else allowed = EITHER;
+      status_capture_reset(reset_leads[i], status);
+      check_capture($sformatf("lead %0.1f ns, core reset ahead of the capture edge", reset_leads[i]), status, macro,
+                    allowed);
+
+      tap_dr(BIST_STATUS_BITS, '0, data_out);
+      check_capture($sformatf("lead %0.1f ns, well after the core reset", reset_leads[i]),
+                    data_out[BIST_STATUS_BITS-1:0], macro, CLEARED);
+    end
+  endtask
+
+  // A BIST_STATUS scan with tck stopped low in Run-Test/Idle, Select-DR or Capture-DR while the
+  // core reset is asserted. With restart_held set, tck starts again before the reset is released.
+  task automatic status_capture_stopped(input tap_state_t stop_state, input bit restart_held,
+                                        output logic [BIST_STATUS_BITS-1:0] status);
+    if (stop_state != RTI) tap_steps(1, 1);
+    if (stop_state == CAP_DR) tap_steps(0, 1);
+    tck_stop();
+
+    // tms for the first edge after the restart, set while tck is low
+    tms = stop_state == RTI;
+    if (restart_held) begin
+      fork
+        core_reset_at($realtime, 64);
+      join_none
+      #20;
+    end else begin
+      core_reset(16);
+      #100;
+    end
+    tck_start();
+
+    // the first edge leaves the state that tck stopped in
+    @(posedge tck);
+    if (stop_state == RTI) tap_steps(0, 2);
+    if (stop_state == SEL_DR) tap_steps(0, 1);
+    tap_status_shift(status);
+    wait (core_rst_n === 1'b1);
+    wait_cycles(4);
+  endtask
+
+  task automatic test_bist_reset_stopped();
+    int macro;
+    int cycles;
+    logic [BIST_STATUS_BITS-1:0] status;
+    logic [127:0] data_out;
+    read_fault_macro(macro);
+    start_up(1);
+    bist_fault_runs(macro);
+
+    // stopped in Capture-DR, the reset released before the restart
+    status_capture_stopped(CAP_DR, 0, status);
+    check_capture("with tck stopped in Capture-DR across a core reset", status, macro, EITHER);
+    tap_dr(BIST_STATUS_BITS, '0, data_out);
+    check_capture("after tck stopped in Capture-DR", data_out[BIST_STATUS_BITS-1:0], macro, CLEARED);
+
+    // stopped in Select-DR
+    bist_request(0, 0);
+    bist_request(1, 1);
+    wait_bist_done(tap_update_cycle, cycles);
+    bist_status_tap(status);
+    check_capture("before tck stops in Select-DR", status, macro, RESULTS);
+    status_capture_stopped(SEL_DR, 0, status);
+    check_capture("with tck stopped in Select-DR across a core reset", status, macro, EITHER);
+    tap_dr(BIST_STATUS_BITS, '0, data_out);
+    check_capture("after tck stopped in Select-DR", data_out[BIST_STATUS_BITS-1:0], macro, CLEARED);
+
+    // stopped in Capture-DR, tck restarted with the reset still asserted
+    bist_request(0, 0);
+    bist_request(1, 1);
+    wait_bist_done(tap_update_cycle, cycles);
+    bist_status_tap(status);
+    check_capture("before tck stops in Capture-DR", status, macro, RESULTS);
+    status_capture_stopped(CAP_DR, 1, status);
+    check_capture("with tck restarted in Capture-DR during a core reset", status, macro, EITHER);
+    tap_dr(BIST_STATUS_BITS, '0, data_out);
+    check_capture("after tck restarted during a core reset", data_out[BIST_STATUS_BITS-1:0], macro, CLEARED);
+
+    // stopped in Run-Test/Idle, so that the capture edge is the third after the reset
+    bist_request(0, 0);
+    bist_request(1, 1);
+    wait_bist_done(tap_update_cycle, cycles);
+    bist_status_tap(status);
+    check_capture("before tck stops in Run-Test/Idle", status, macro, RESULTS);
+    status_capture_stopped(RTI, 0, status);
+    check_capture("with tck stopped in Run-Test/Idle across a core reset", status, macro, CLEARED);
   endtask
 
   logic [3:0] bypass_codes [6] = '{IR_BYPASS, 4'b0000, 4'b0010, 4'b0111, 4'b1010, 4'b1110};
@@ -2504,6 +2700,8 @@ module levanzo_mvm_tb;
       "bist": run_limit_ns = 200000.0;
       "bist_fault": run_limit_ns = 40000.0;
       "bist_once": run_limit_ns = 20000.0;
+      "bist_reset_capture": run_limit_ns = 250000.0;
+      "bist_reset_stopped": run_limit_ns = 60000.0;
       "tap_reset": run_limit_ns = 150000.0;
       default: begin
         report($sformatf("unknown test %s", test_name));
@@ -2523,6 +2721,8 @@ module levanzo_mvm_tb;
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "bist_once": test_bist_once();
+      "bist_reset_capture": test_bist_reset_capture();
+      "bist_reset_stopped": test_bist_reset_stopped();
       "tap_reset": test_tap_reset();
       default: ;
     endcase
