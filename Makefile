@@ -188,7 +188,6 @@ part-timing:
 
 include flow/top.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 $(foreach level,$(LEVELS),$(foreach stage,$($(level)_stages),$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level)))$(eval $(call check_rules,$(level))))
@@ -216,17 +215,14 @@ clean-part clean-top: clean-%:
 	rm -rf $(BUILD)/$($*_design)
 
 # Both levels from a clean checkout to GDS, the project's own checks and the
-# hand-off tables, release 1.2's change on the top and its checks, then the
-# whole sign-off of the partition, release 1.1's top and release 1.2's top,
-# with their figures recorded in runs/signoff.csv. Every step runs, and the
-# list of those that failed ends the output. The steps are called through
-# step_make, so that make -n only lists them.
+# hand-off tables, then the whole sign-off of both levels, with their figures
+# recorded in runs/signoff.csv. Every step runs, and the list of those that
+# failed ends the output. The steps are called through step_make, so that
+# make -n only lists them.
 step_make = $(MAKE)
 signoff_steps := part-final top-final handoff handoff-check view-check part-check top-check sim4 flat-timing equiv-part \
                  equiv-top check-shares scan-shift scan-capture gls-bist bist-map bist-map-gls gls-activity \
-                 check-power check-ir handoff-tables eco-synth eco-final eco-scan-shift eco-scan-shift-stale eco-scan-capture \
-                 eco-gls-bist eco-bist-map-gls eco-sim4 eco-equiv eco-flat-timing eco-gls-activity eco-check-shares \
-                 eco-check-power eco-check-ir eco-handoff eco-handoff-check eco-view-check
+                 check-power check-ir handoff-tables
 SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff
@@ -235,7 +231,7 @@ signoff:
 	for step in $(signoff_steps); do \
 	  $(step_make) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for level in $(part_design) $(top_design) $(top_design)_eco; do \
+	for level in $(part_design) $(top_design); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff-$$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

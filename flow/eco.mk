@@ -1,7 +1,8 @@
-# Release 1.2: the SAT_COMMANDS register, added as an engineering change on
-# the routed top of release 1.1. The frozen sources stay as they are. The
-# patches in eco/ are applied to a copy of them, which the change's
-# synthesis, benches and sign-off read.
+# The SAT_COMMANDS register as an engineering change on the routed top of
+# release 1.1, with the patches in eco/ applied to a copy of release 1.1's
+# sources. The Makefile no longer includes these rules, since the sources
+# now hold the change and the top is laid out from them. They run at the
+# commit that the README names, where the sources are release 1.1's.
 
 eco_dir      := $(BUILD)/$(top_design)_eco
 eco_tree     := $(eco_dir)/tree

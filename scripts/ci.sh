@@ -30,15 +30,12 @@ run_signoff() {
 # Three lanes on 15 cores: the function checks on seven, the flow on eight
 # (the top's layout at 8 threads, so that it repeats the committed runs),
 # and the partition's layout checks on what the flow leaves while the top
-# builds. Release 1.2's change runs beside the top's checks, and the cores
-# are then oversubscribed; the layouts still repeat, at 8 threads each.
+# builds.
 function_lane() {
   check model_tests python3 -m pytest -q tests
   check partition_function run_signoff build/ci/so_partition signoff/mvm_partition.toml -j 3 \
     --only lock,design,bench,coverage
   check four_state make sim4
-  check eco_tree make eco-tree
-  check eco_function run_signoff build/ci/so_eco signoff/levanzo_mvm_eco.toml -j 3 --only lock,design,bench
 }
 
 # The partition's equivalence, the longest check after the flow, takes the
@@ -67,12 +64,6 @@ flow_lane() {
   if [ "$(cat build/ci/partition_flow.result)" = pass ]; then
     partition_lane &
     check top_flow make top-final THREADS=8
-    # the change starts from the top's final database, beside the top's
-    # checks rather than after them (CI of 3428f34 ran them one after the
-    # other and took 3,286 s)
-    if [ "$(cat build/ci/top_flow.result)" = pass ]; then
-      eco_lane &
-    fi
     check top_check make top-check
     check top_early run_signoff build/ci/so_top_early signoff/levanzo_mvm.toml -j 4 \
       --early build/levanzo_mvm/place/place.def
@@ -83,25 +74,13 @@ flow_lane() {
   fi
 }
 
-# release 1.2's change on the routed top, its router check and slack; the
-# patched tree is the function lane's, made once
-eco_lane() {
-  while [ ! -f build/ci/eco_tree.result ]; do sleep 5; done
-  check eco_flow make eco-final THREADS=8
-  if [ "$(cat build/ci/eco_flow.result)" = pass ]; then
-    check eco_layout run_signoff build/ci/so_eco_layout signoff/levanzo_mvm_eco.toml -j 6 --only slack
-    check eco_equiv make eco-equiv THREADS=6
-  fi
-}
-
 function_lane &
 top_function_lane &
 flow_lane &
 wait
 
 checks="model_tests partition_function top_function four_state partition_flow partition_check partition_early
-        partition_layout partition_shares partition_equiv top_flow top_check top_early top_layout top_equiv
-        eco_tree eco_function eco_flow eco_layout eco_equiv"
+        partition_layout partition_shares partition_equiv top_flow top_check top_early top_layout top_equiv"
 passed=0
 failed=0
 failures=()

@@ -1,5 +1,6 @@
-# release 1.2: the top of release 1.1 with SAT_COMMANDS added by an ECO on its
-# routed database, under the same locked limits
+# the top of release 1.1 with SAT_COMMANDS added by an ECO on its routed
+# database, under the same locked limits. make no longer builds it, and it
+# runs at the commit that the README names.
 include = ["signoff/levanzo_mvm.limits.toml", "signoff/levanzo_mvm.bumps.toml"]
 name = "levanzo_mvm_eco"
 design = "build/levanzo_mvm_eco/tree/copy/design.json"
@@ -85,7 +86,7 @@ reason = "the BIST flags leave core registers into two-stage synchronizers on tc
 scheme = "qualified"
 from = ["u_mbist_ctrl.fail_q"]
 to = ["u_tap_ctrl.data_shift_q"]
-reason = "the TAP captures the fail bits only while the synchronized done reads 1, and they do not change once done is set"
+reason = "the TAP captures the fail bits while the synchronized done reads 1. A core reset clears them at once, while the synchronized done reads 1 for two more tck edges, so a capture in that window, or the first one after tck stopped across the reset, reads done with every fail bit 0. Release 1.1's sources, which this engineering change patches, have that fault; the sources laid out since hold the fail bits in tck registers"
 
 [[crossing]]
 scheme = "static"
