@@ -38,11 +38,19 @@ KNOWN = [
     ("levanzo_mvm", ("func", "bist"), "scan", "input", "setup", 0.0, 600.0, "clock insertion delay"),
     ("levanzo_mvm", ("func", "bist"), "scan", "output", "setup", -700.0, 0.0, "clock insertion delay"),
     ("levanzo_mvm", ("func", "shift", "bist"), "resets", "input", "setup", -1.0, 600.0, "clock insertion delay"),
-    # at scan_en 0 the AXI inputs' setup arcs come out up to 8.3 ps tighter than the netlist:
-    # the flow's timer times inputs of a gate that carry one signal as switching together, and
-    # does so in the view but not in the netlist there; with inputs one at a time in both, the
-    # bist view at SS equals the netlist on s_axi_wstrb[0] to 0.01 ps
-    ("levanzo_mvm", ("func", "bist"), "AXI4-Lite", "input", "setup", -10.0, 0.0, "joint inputs in the view at scan_en 0"),
+    # The AXI inputs' arcs come out up to 8.3 ps tighter than the netlist: the flow's timer
+    # times inputs of a gate that carry one signal as switching together, and does so in the
+    # view but not in the netlist there. With inputs one at a time in both, the views equal the
+    # netlist on s_axi_wstrb and s_axi_wvalid to 0.01 ps (bist SS, shift SS, bist TT).
+    ("levanzo_mvm", ("func", "shift", "bist"), "AXI4-Lite", "input", "setup", -10.0, 0.0, "joint inputs in the view"),
+    ("levanzo_mvm", ("func", "shift", "bist"), "AXI4-Lite", "input", "hold", -5.0, 0.0, "joint inputs in the view"),
+    # The view writer does not follow a full adder's CON to SN arc (from one output to the
+    # other), so stream_valid and cmd_ready, whose worst paths pass through one, come out up
+    # to 6.9 ps looser in the view. With every FAx1 CON to SN arc disabled, the netlist equals
+    # the func view at SS on both ports to 0.01 ps.
+    ("levanzo_mvm", ("func", "shift", "bist"), "matrix stream", "input", "setup", -1.0, 8.0, "full adder CON to SN arc left out of the view"),
+    ("levanzo_mvm", ("func", "shift", "bist"), "commands", "input", "setup", -1.0, 4.0, "full adder CON to SN arc left out of the view"),
+    ("levanzo_mvm", ("func", "shift", "bist"), "commands", "input", "hold", -1.0, 5.0, "full adder CON to SN arc left out of the view"),
 ]
 
 CORNERS = ["slow", "typical", "fast"]
