@@ -272,14 +272,15 @@ A frame passes through these steps in normal operation.
    Slope pacing below.
 5. The stream continues into R. Before the second product starts, the block accepts the first
    256 R beats and then holds stream_ready at 0.
-6. The second product (R s_pol) starts in the cycle after the last slope beat of the frame is
-   accepted (beat 511, or 255 in the two-sensor mode). It takes at least P cycles.
+6. The second product (R s_pol) starts in the cycle after the later of the acceptance of the
+   last slope beat (beat 511, or 255 in the two-sensor mode) and that of the 256th R beat. It
+   takes at least P cycles.
 7. Commands leave in index order, four a beat, 128 beats a frame. The frame is complete when
    its last command beat has been written into the output buffer. Commands of one frame leave
    before those of the next.
 
-The last command beat is sent no more than 512 G + 64 cycles after the cycle in which the last
-slope beat was accepted, provided that stream_valid and cmd_ready stay 1 from then on.
+The last command beat is sent no more than 512 G + 64 cycles after the later of those two
+cycles, provided that stream_valid and cmd_ready stay 1 from then on.
 
 Flow control follows from the frame sequence alone:
 
@@ -309,10 +310,11 @@ reads the two slope words of the beat, adds the slopes and writes both words bac
 
 Beat 63 waits for the last row group of the first product, so every beat from 64 on finds its
 rows of D complete, and slope_ready is 1 in cycle t + 7 or t + 13 unless a BIST hold or a core
-reset has come. The beats of partition 0 can be held back longer, because the first product is
-still writing dA while they wait. slope_ready does not depend on slope_valid, so a source that
-keeps slope_valid at 1 transfers a beat every 13 cycles within a partition and 7 cycles after the
-last beat of the partition before.
+reset has come. The beats of partition 0 can be held back longer while the first product is
+still writing dA. Once it has written its last dA, they are paced as the others. Once 1,
+slope_ready stays 1 until a beat is accepted or a BIST hold or core reset comes. slope_ready
+does not depend on slope_valid, so a source that keeps slope_valid at 1 transfers a beat every
+13 cycles within a partition and 7 cycles after the last beat of the partition before.
 
 Two-sensor mode
 ---------------
@@ -321,7 +323,10 @@ With CTRL.two_sensor copied as 1, partitions 0 to 3 alone work. The frame takes 
 beats (slopes 0 to 2,047), the stream still carries all eight slices, and the commands sum over
 slopes 0 to 2,047 only. Partitions 4 to 7 have their clocks stopped and contribute nothing. A
 change of mode takes effect at the next boundary, so every frame runs wholly in one mode, and a
-partition that is switched on again starts its first frame from a cleared state.
+partition that is switched on again starts its first frame from a cleared state. The slope
+pipeline must send the beat count of the frame's copied mode, so software changes two_sensor
+only while run is 0 and ACTIVE[0] reads 0, and sets the slope pipeline's count before it sets
+run.
 
 Registers
 ---------
@@ -384,10 +389,11 @@ clock edge during the read.
      - SAT_COMMANDS
      - RO
      - 0
-     - [9:0] commands of the last completed frame that sat16 clipped, 0 to 512 (release 1.2)
+     - [9:0] commands of the last completed frame that sat16 clipped, 0 to 512
 
 Unused bits read as 0. The reset column applies to CTRL after axi_rst_n and to the others
-after core_rst_n. A frame is in progress from its boundary until it is complete.
+after core_rst_n. A frame is in progress from its boundary until it is complete or a BIST
+hold abandons it.
 
 A command c[r] is clipped when rnd(sum, cmd_shift) lies above 32767 or below -32768, so a value
 that lands exactly on a rail is not clipped. Every frame has 512 commands, in two-sensor mode
@@ -399,9 +405,6 @@ values of both registers. Software that reads FRAMES, SAT_COMMANDS and FRAMES ag
 the same count twice with no core reset between the reads, therefore holds the count of clipped
 commands of that frame.
 
-SAT_COMMANDS was added to release 1.2 as an engineering change on the routed layout of release
-1.1. In release 1.1 the address 0x20 is unused and a read of it answers SLVERR.
-
 Access rules:
 
 - A write is accepted when s_axi_awvalid and s_axi_wvalid are both 1. s_axi_awready and
@@ -410,13 +413,14 @@ Access rules:
 - A read is accepted when s_axi_arvalid is 1 and no read response is pending. s_axi_rvalid
   follows in the next cycle and holds until s_axi_rready.
 - Byte strobes apply to CTRL. A write to any other address has no effect and answers SLVERR
-  (2'b10). A read of an address above 0x20 answers SLVERR with data 0. Every other response
-  is OKAY.
+  (2'b10). A read of a word above 0x20 (byte address 0x24 and up) answers SLVERR with data 0.
+  Every other response is OKAY. In release 1.1 the address 0x20 is unused, and a read of 0x20
+  to 0x23 answers SLVERR.
 - A read and a write accepted in the same cycle at the same address return the value from
   before the write.
-- A CTRL write whose response has been sent before the boundary cycle takes effect at that
-  boundary. A write that completes in the boundary cycle itself takes effect at that boundary
-  or the next, and the copy holds either the whole old or the whole new register, never a mix.
+- A CTRL write takes effect at the axi_clk edge that accepts it, and a boundary copies CTRL as
+  it stands in the boundary cycle, so the copy holds one whole version of the register, never
+  a mix.
 
 Test access port
 ----------------
@@ -436,7 +440,7 @@ is 0 outside the Shift-IR and Shift-DR states, since the block has no tri-state 
      - 32 bits, 32'h1000_0001 (version 1, part and manufacturer fields 0, bit 0 set)
    * - BIST_CTRL
      - 4'b1000
-     - 1 bit: the BIST request
+     - 1 bit: the BIST request, which Capture-DR also captures
    * - BIST_STATUS
      - 4'b1001
      - 84 bits, captured in Capture-DR
@@ -448,8 +452,13 @@ The instruction register captures 4'b0001. Test-Logic-Reset selects IDCODE. BIST
 shifts out from bit 0: [0] running, [1] done, [2] hold, [3] refused, then [4 + 10p + m] the
 fail bit of macro m of partition p, where m = 4b + i is SRAM i of matrix bank b, m = 8 the
 command memory and m = 9 the slope memory. The status bits cross from core_clk through
-two-stage synchronizers, so they can lag by up to three core cycles plus one tck edge. The
-fail bits read 0 until done reads 1 in the same capture, and are valid from then on.
+two-stage synchronizers on tck, so a capture shows a change of a flag from the third rising
+edge of tck after it (running one core cycle later). done rises, and running falls with it,
+from the seventh, because the fail bits are first copied into tck registers and checked
+against done. The fail bits read 0 while done reads 0, so every capture returns either the
+run's results or the cleared state with every fail bit 0. A core reset clears the flags at the
+second rising edge of core_clk after core_rst_n falls, and until the third rising edge of tck
+after that a capture can still show the run's results.
 
 Memory BIST
 -----------
@@ -458,14 +467,15 @@ A BIST run tests all 80 SRAMs with the March C- algorithm (write 0; up read 0 wr
 write 0; down read 0 write 1; down read 1 write 0; read 0), with the all-zeros word as 0 and
 the all-ones word as 1, at the core clock, in every partition whatever the mode.
 
-- The BIST request is the BIST_CTRL bit, written in Update-DR. It is cleared by trst_n and by
-  Test-Logic-Reset.
+- The BIST request is the BIST_CTRL bit, written at the rising edge of tck that leaves
+  Update-DR. It is cleared by trst_n and by Test-Logic-Reset.
 - After a core reset the core arms once it sees the request at 0. A request seen at 1 while
   armed and not held starts a run: the core enters the hold at once, every ready and cmd_valid
   go to 0, the products stop, and any frame in progress is abandoned. The engines start
-  within 64 core cycles. running reads 1 until done reads 1.
+  within 64 core cycles. running reads 1 from the hold until done reads 1.
 - The hold lasts until the next core reset, because BIST overwrites the matrix buffer and the
-  slopes. A request seen while held sets refused and changes nothing else.
+  slopes. A request that rises while held (seen at 0, then at 1) sets refused and changes
+  nothing else. A request left at 1 does not.
 - A run takes 10 x 256 + 16 core cycles at most.
 
 Resets
@@ -501,10 +511,11 @@ Notes on each reset alone:
 
 - A core reset abandons the frame in progress. The memory controller, the slope pipeline and
   the mirror driver must restart at a frame boundary with it: the next stream beat accepted is
-  the first D beat of a frame, the next applied beat is a[0..3], and so on. CTRL keeps its
-  value, so with run at 1 the first frame starts at the first applied_valid after the release.
-  The TAP and its BIST request are not affected; the request must be seen at 0 before it can
-  start another run.
+  the first D beat of a frame, the next applied beat is a[0..3], and so on. After core_rst_n
+  rises, the logic leaves reset at the third rising edge of core_clk, and the first boundary
+  can be taken in the cycle that begins there. CTRL keeps its value, so with run at 1 the first
+  frame starts at the first applied_valid from that cycle on. The TAP and its BIST request are
+  not affected; the request must be seen at 0 before it can start another run.
 - An AXI reset clears CTRL, so no further boundary is taken until run is written again. A
   frame in progress completes with the settings it copied. CTRL is cleared through a reset that
   is synchronous to axi_clk at assertion and release, so the core never copies a register that
