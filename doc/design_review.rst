@@ -6,9 +6,12 @@ cases through it. Each row gives the failing case, its severity, the fix now in 
 the reason for none, and the testbench run, assertion or flow run that covers it. Runs are
 named as the testbench names them (``+test=NAME``). Rows CL-1 to CL-3 are findings of the
 sign-off runs after RTL freeze, of which the first two changed the layout. Rows EC-1 to EC-8
-are the review of the release 1.2 change (SAT_COMMANDS) before its first sign-off run: EC-1 to
-EC-5 were raised against the change's brief, and EC-6 to EC-8 by a review of the written plan.
-EC-9 was found by that sign-off run.
+are the review of SAT_COMMANDS as an engineering change on release 1.1's routed top, before
+its first sign-off run: EC-1 to EC-5 were raised against the change's brief, and EC-6 to EC-8
+by a review of the written plan. EC-9 was found by that sign-off run. Release 1.2 is now laid
+out from its sources, so EC-1, EC-3 to EC-6, EC-8 and EC-9 concern only the engineering
+change's scripts, which are kept but no longer built, while EC-2 and EC-7 hold for the layout
+from the sources too. BS-1 was found in releases 1.1 and 1.2 after they were laid out.
 
 .. list-table::
    :header-rows: 1
@@ -181,8 +184,9 @@ EC-9 was found by that sign-off run.
      - The ten kept-count bits cross about 230 to 270 um of band. Driven by an x1 flop, such a
        net reaches 400 to 470 ps of transition at SS against the 320 ps limit.
      - serious
-     - Repair of the new nets with a 60 um longest unbuffered wire.
-     - electrical of the change's sign-off run
+     - Repair of the new nets with a 60 um longest unbuffered wire. The layout from the sources
+       repairs them with the rest of the top's nets.
+     - electrical of the change's sign-off run and of the top's whole run
    * - EC-3
      - Routing the changed nets with the other wires free moves clock trunks and neighbours,
        whatever their wire type or dont_touch mark.
@@ -235,9 +239,21 @@ EC-9 was found by that sign-off run.
        nets take the tracks beside them. The tap nets put 60 fF on 163 clock nets, and the
        slope port registers' clock comes 9.6 ps later: port skew 40.6 ps against 37.0 ps.
      - serious
-     - Open. Eleven route trials with blockages beside the clock wires, a wider spacing rule
-       on the changed nets or a second routing round did not close it. The best routed at
-       37.1 ps. Next: move the patch group off the slope port gate's trunks.
-     - clocks of the change's sign-off run (signoff/pending); the runs record of the change,
-       sections on the port skew
+     - Not fixed in the engineering change. Eleven route trials with blockages beside the
+       clock wires, a wider spacing rule on the changed nets or a second routing round did not
+       close it, and the best routed at 37.1 ps. The top is now laid out from its sources, with
+       every clock net under its own rule.
+     - clocks of the change's sign-off run; the runs record of the change, sections on the
+       port skew; clocks of the top's whole run for the new layout
+   * - BS-1
+     - A core reset clears done and the fail bits at one core edge, but the synchronized done
+       reads 1 for two more tck edges. A BIST_STATUS capture in that window, or the first
+       capture after tck stopped in Capture-DR across the reset, read done 1 with every fail
+       bit 0, so a failing SRAM read as passed.
+     - serious
+     - The fail bits are copied into tck registers at the first edge at which the synchronized
+       done reads 1, and done is shown only when the synchronized done still reads 1 three
+       edges later. The fail bits read 0 while done reads 0.
+     - bist_reset_capture and bist_reset_stopped (each fails on the sources before the fix);
+       crossings of the top's whole run
 

@@ -455,16 +455,12 @@ first partial sum (eight cycles), the hand-off of the last group's eight rows, t
 pipeline (two stages), the reduction tree, rounding, saturation and the output register. The
 workload run measures 18,971 cycles at L = 14, 27 above 512 G, against the bound of 19,008.
 
-Release 1.2 engineering change
-------------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds the read-only register SAT_COMMANDS (0x20) to release 1.1 as a functional
-engineering change on the top's routed database. The partition does not change. The frozen RTL,
-model and benches of release 1.1 stay as they are, so that make still rebuilds its layouts byte
-for byte, and the change is a set of patches in ``eco/`` that make applies to a copy of them.
-
-RTL change
-~~~~~~~~~~
+Release 1.2 adds the read-only register SAT_COMMANDS (0x20) and keeps BIST_STATUS's fail bits
+in tck registers. The top is laid out again from its sources, and the partition does not
+change.
 
 reduce_out flags a command as clipped when the shifted sum (``shifted_q``) lies outside the
 16-bit range, counts the clipped commands of the frame in ``sat_count_q`` and keeps the count
@@ -476,105 +472,16 @@ abandons is never counted, and the hold lasts until the next core reset. axi_reg
 ``sat_commands_q`` at 0x20 and moves the SLVERR boundary of reads from 0x1C to 0x20. Writes
 already answer SLVERR at every address but 0x00.
 
-Cells
-~~~~~
+In mbist_ctrl, ``done_q`` and the fail bits ``fail_q`` are set at one core edge and cleared
+together by a core reset, which can come at any time against tck. ``fail_tck_q`` (80 flops
+behind a clock gate of their own) copies ``fail_q`` at the first tck edge at which the
+synchronized done reads 1, and done is shown to the TAP only when the synchronized done still
+reads 1 three edges later. By then it has sampled ``done_q`` a whole tck period after the copy,
+so a copy that met a core reset is cleared before a capture can read it. running is shown until
+done is. The new flops join the tck scan chain.
 
-Synthesis of the patched top gives 25,066 cells against release 1.1's 24,685, with 20 more
-registers. In that netlist the fan-in of the 20 new registers holds 86 gates, 53 of which serve
-only them, and the fan-in of the ten low read data bits and the response bit grows from 82 to 88
-gates of its own. On the frozen layout the change can share no existing gate, since none is
-named, so it is mapped alone (``eco/sat_commands_patch.sv``) from the outputs of the existing
-registers and ports that it reads: 101 gates and 20 flops, which become SDFHx1 scan flops. It
-is mapped with 55% of the period taken at the inputs from the output stage and the sequencer,
-since those registers launch late in the reduction's gated tree, and 40% at its other inputs
-and outputs, the slack that the read data flops had, since a faster read select only needs
-hold buffers (22 of them at 30%).
-``scripts/eco_cone.py`` counts the fan-in of the synthesized netlist.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Cells
-     - Place
-   * - clip detector (bits 47 to 15 of ``shifted_q`` unequal), last-command decode from
-       ``index_q``, running count and kept count
-     - 20 flops and about 90 gates
-     - band, about 25 um west of ``shifted_q`` and ``index_q``, around (240, 22) um
-   * - tap buffers, one beside each register of the output stage and the sequencer that the
-       patch reads (``shifted_q[47:15]``, ``index_q``, ``valid_shifted_q``, ``reset_q``,
-       ``frame_active_q``)
-     - 45 BUFx4
-     - beside their registers
-   * - 0x20 read select and the AND-OR ahead of ``rdata_q[9:0]`` and ``rresp_q[1]``
-     - about 15 gates
-     - control fence, beside the read data flops
-   * - repeaters of the ten kept-count bits across the band, and of the read select
-     - 20 to 35 planned
-     - band, between the fences
-   * - hold buffers of new or changed ends
-     - up to 10 planned
-     - beside their ends
-
-The output stage's registers stand where M2 and M3 are nearly full in release 1.1 (over 400 um
-of M3 wire in each 5 x 5 um square around them). Placed beside them, the patch left the router
-more nets than tracks, so its cells there are placed as a group around (240, 22) um, the least
-crowded place on M3 within 35 um, and keep two free sites either side. The registers that it
-reads then each drive a tap buffer beside them, since their own paths through the saturation
-run within a few ps of the period and lost 10 ps to the patch's wire when they drove it. The kept count then
-crosses the band to the control fence, as FRAMES and CMD_BEATS do. The read data flops stand at
-x = 17 to 60 um, so each bit runs about 180 to 225 um. In release 1.1 FRAMES and CMD_BEATS carry
-20 and 29 repeaters on their ten low bits. The change repairs its new nets with a 60 um longest
-unbuffered wire, so that no x1 flop drives the band alone, which takes two or three repeaters a
-bit, 20 to 30, and a few more on the read select, which reaches eleven gates over 60 um.
-
-Clock and scan
-~~~~~~~~~~~~~~
-
-The new flops sit behind the reduction's unit gate (``u_reduce_out.u_reduce_gate``), whose
-enable already holds ``valid_shifted_q`` and the core reset, so it is open at every edge at
-which either count changes. Their clock pins join one leaf of that gate's tree and stand beside
-its buffer. The leaf is the nearest to the patch whose buffer is BUFx8 or stronger and whose
-own sinks kept at least 30 ps of hold at FF in release 1.1, since 20 more sinks slow a leaf by
-up to 16 ps. Placed 30 um from the leaf that clocks ``valid_shifted_q``, the flops took 43 ps
-of wire on their clock and the kept count missed setup into the read data flops by 42 ps. On
-the nearest strong leaf, whose sinks had 20 ps of hold, a scan hop into one of them fell to
-4 ps. They form one run of 20 flops ahead of
-``valid_shifted_q`` in core_clk chain 144, which grows from 355 to 375 flops, in the order of
-a walk from the previous flop's place. A new cell is placed only where its pins can be reached
-past the held wires. A scan flop has M2 pins and blockages, so it takes no place under a held
-M2 wire. Where the router finds a pin without access, or a violation beside a new cell that it
-cannot clear, the place is kept free and the stage runs again. The ECO stage writes its own stitch report, which the
-scan benches and the scan description of release 1.2 read.
-
-Rerouted nets
-~~~~~~~~~~~~~
-
-Every net that gains or loses a pin is routed again, and no other. Of these, 68 are nets of
-release 1.1:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Nets
-     - Count
-   * - existing register outputs that the patch reads: ``shifted_q[47:15]``, ``index_q``,
-       ``valid_shifted_q``, the reduction's ``reset_q``, ``frame_active_q``, the synchronized
-       AXI reset and ``read_ready_q``
-     - 47
-   * - ``s_axi_arvalid`` and ``s_axi_araddr[7:2]``, where they reach the logic after their port
-       and hold buffers
-     - 7
-   * - the old next-state nets of ``rdata_q[9:0]`` and ``rresp_q[1]``, which now feed the patch
-     - 11
-   * - the clock leaf of ``valid_shifted_q``, its scan enable net and the scan input net ahead of
-       it
-     - 3
-
-The tap buffers join the nets of the registers that they serve, so they add no existing net.
-Repair may size the new cells up and take out up to six of the patch's own. The plan therefore
-allows exactly 68 existing nets rerouted, 180 to 211 cells added (115 to 121 of the patch, 45 tap
-buffers, 20 to 35 repeaters, up to 10 hold buffers) and no cell of release 1.1 moved, resized
-or removed apart from the fill cells under the new cells. The changed nets route on M2 to M6, so M7 to M9 keep release 1.1's
-wires and vias. Every new or changed end keeps 14 ps of hold at the fast corner in the flow's
-extraction, and setup at the slow corner keeps 20 ps at placement.
+Release 1.2 was first built as an engineering change on the routed top of release 1.1, with
+the patches in ``eco/``, the rules of ``flow/eco.mk`` and the stages ``flow/top_sat_*.tcl``,
+which are kept but no longer built. The BIST_STATUS change adds 80 flops, their clock gate
+and the logic ahead of them, which release 1.1's held layout would have had to take as a
+second engineering change, so the top is laid out again from the sources instead.
