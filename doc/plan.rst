@@ -448,8 +448,9 @@ vias use a 0.078 um cut pitch and the M8 to M9 vias 0.114 um.
 Latency
 -------
 
-The bound from the last slope accepted to the last command sent is 512 G + 64 cycles. The
-second product itself takes 512 G steps. The rest is the first step after the last slope, the
+The bound to the last command sent is 512 G + 64 cycles from the later of the last slope
+accepted and the 256th R beat accepted, which with the stream never stalled is the last slope.
+The second product itself takes 512 G steps. The rest is the first step after the last slope, the
 forward pipeline (three stages), the partition's pipeline from a row group's last step to its
 first partial sum (eight cycles), the hand-off of the last group's eight rows, the return
 pipeline (two stages), the reduction tree, rounding, saturation and the output register. The
