@@ -2530,51 +2530,42 @@ module levanzo_mvm_tb;
     wait_cycles(4);
   endtask
 
-  task automatic test_bist_reset_stopped();
-    int macro;
+  // One stop of tck across a core reset, after a new run unless the last one is still shown.
+  // The capture must hold the run's results or the cleared state, and the next one the
+  // cleared state.
+  task automatic stopped_reset_case(input int macro, input bit new_run, input tap_state_t stop_state,
+                                    input bit restart_held, input string where, input capture_t allowed);
     int cycles;
     logic [BIST_STATUS_BITS-1:0] status;
     logic [127:0] data_out;
+    if (new_run) begin
+      bist_request(0, 0);
+      bist_request(1, 1);
+      wait_bist_done(tap_update_cycle, cycles);
+      bist_status_tap(status);
+      check_capture($sformatf("before tck stops in %s", where), status, macro, RESULTS);
+    end
+    status_capture_stopped(stop_state, restart_held, status);
+    check_capture($sformatf("with tck stopped in %s across a core reset", where), status, macro, allowed);
+    if (allowed != CLEARED) begin
+      tap_dr(BIST_STATUS_BITS, '0, data_out);
+      check_capture($sformatf("after tck stopped in %s", where), data_out[BIST_STATUS_BITS-1:0], macro,
+                    CLEARED);
+    end
+  endtask
+
+  task automatic test_bist_reset_stopped();
+    int macro;
     read_fault_macro(macro);
     start_up(1);
     bist_fault_runs(macro);
 
-    // stopped in Capture-DR, the reset released before the restart
-    status_capture_stopped(CAP_DR, 0, status);
-    check_capture("with tck stopped in Capture-DR across a core reset", status, macro, EITHER);
-    tap_dr(BIST_STATUS_BITS, '0, data_out);
-    check_capture("after tck stopped in Capture-DR", data_out[BIST_STATUS_BITS-1:0], macro, CLEARED);
+    stopped_reset_case(macro, 0, CAP_DR, 0, "Capture-DR", EITHER);
+    stopped_reset_case(macro, 1, SEL_DR, 0, "Select-DR", EITHER);
+    stopped_reset_case(macro, 1, CAP_DR, 1, "Capture-DR, restarted during the reset", EITHER);
 
-    // stopped in Select-DR
-    bist_request(0, 0);
-    bist_request(1, 1);
-    wait_bist_done(tap_update_cycle, cycles);
-    bist_status_tap(status);
-    check_capture("before tck stops in Select-DR", status, macro, RESULTS);
-    status_capture_stopped(SEL_DR, 0, status);
-    check_capture("with tck stopped in Select-DR across a core reset", status, macro, EITHER);
-    tap_dr(BIST_STATUS_BITS, '0, data_out);
-    check_capture("after tck stopped in Select-DR", data_out[BIST_STATUS_BITS-1:0], macro, CLEARED);
-
-    // stopped in Capture-DR, tck restarted with the reset still asserted
-    bist_request(0, 0);
-    bist_request(1, 1);
-    wait_bist_done(tap_update_cycle, cycles);
-    bist_status_tap(status);
-    check_capture("before tck stops in Capture-DR", status, macro, RESULTS);
-    status_capture_stopped(CAP_DR, 1, status);
-    check_capture("with tck restarted in Capture-DR during a core reset", status, macro, EITHER);
-    tap_dr(BIST_STATUS_BITS, '0, data_out);
-    check_capture("after tck restarted during a core reset", data_out[BIST_STATUS_BITS-1:0], macro, CLEARED);
-
-    // stopped in Run-Test/Idle, so that the capture edge is the third after the reset
-    bist_request(0, 0);
-    bist_request(1, 1);
-    wait_bist_done(tap_update_cycle, cycles);
-    bist_status_tap(status);
-    check_capture("before tck stops in Run-Test/Idle", status, macro, RESULTS);
-    status_capture_stopped(RTI, 0, status);
-    check_capture("with tck stopped in Run-Test/Idle across a core reset", status, macro, CLEARED);
+    // from Run-Test/Idle the capture edge is the third after the reset
+    stopped_reset_case(macro, 1, RTI, 0, "Run-Test/Idle", CLEARED);
   endtask
 
   logic [3:0] bypass_codes [6] = '{IR_BYPASS, 4'b0000, 4'b0010, 4'b0111, 4'b1010, 4'b1110};
