@@ -30,18 +30,12 @@ power and test the block.
 Release 1.2
 -----------
 
-Release 1.2 adds the read-only register SAT_COMMANDS (0x20, see the interface specification)
-as an engineering change on the routed top of release 1.1. The ports, pins, outline, supply
-grid, partition and every cell and wire of release 1.1 are unchanged, apart from 68 nets
-routed again to new pins on M2 to M6. ``make eco-handoff`` writes the views of release 1.2 into
-``build/levanzo_mvm_eco/release/handoff/`` with the same names and contents as the table below,
-the top's from the change's final database and its own stitch report, the partition's as in
-release 1.1. ``make eco-handoff-check`` and ``make eco-view-check`` check them as
-``make handoff-check`` and ``make view-check`` check release 1.1's. The top's timing views and
-constraints of release 1.1 do not describe release 1.2, since the AXI4-Lite read data now
-depends on the output stage's registers, so the chip must take both levels' views of one
-release. In release 1.2 the axi_clk pin may be at most 47.8 ps early or 75.3 ps late against
-core_clk (make eco-flat-timing), in place of release 1.1's 59.5 and 77.5 ps.
+Release 1.2 adds the read-only register SAT_COMMANDS (0x20) and keeps BIST_STATUS's fail bits
+in tck registers, so that done and the fail bits of every capture belong to one state (see
+the interface specification). The partition is that of release 1.1. The top is laid out again
+from its sources, so its cells, wires and timing differ from release 1.1's, while its ports,
+pins, outline, supply grid and bumps do not. The chip must take both levels' views of one
+release.
 
 Hand-off views
 --------------
@@ -118,19 +112,18 @@ Each level has one SDC for each mode and corner, ``DESIGN_MODE_CORNER.sdc`` with
 in, and every exception keeps its written reason. The port budgets count from the mean clock
 arrival at the registers, so each names as its reference pin the register clock pin that the
 timing of the final database and SPEF picked at that corner (``-reference_pin``). The pin
-differs between the corners, and at the top the SS pin would cost 14 ps of setup at FF, so each
-corner has its own file. The files source nothing, and are read once, after the netlist and
-before the SPEF, with ``set_propagated_clock [all_clocks]`` on the built trees. The SPEF is the
-router's extraction of the final layout, the one the flow's final timing reads.
+differs between the corners, so each corner has its own file. The files source nothing, and
+are read once, after the netlist and before the SPEF, with ``set_propagated_clock [all_clocks]``
+on the built trees. The SPEF is the router's extraction of the final layout, the one the flow's
+final timing reads.
 
 ``make handoff-check`` reads each level's folder, with only the kit's Liberty and LEFs besides,
 in every mode at SS, TT and FF, in four sessions: OpenSTA with the hand-off SDC; OpenSTA with
 the constraints that the flow's timing applied (the two give the same slacks to 0.00 ps); the
 flow's timer, which gives the flow's final figures to 0.00 ps; and the flow's timer with its
 model of a gate's inputs set to OpenSTA's. No endpoint is unconstrained in any of them. The
-figures below come from that run on the final layouts of release 1.1 (runs record, OpenSTA
-against the flow's timer on the hand-off), beside the sign-off run of release 1.1 (SS and FF) and of the make signoff
-of commit d67d592 (TT, the same layout), which extracts the layout again.
+figures below come from that run on the final layouts of release 1.2, beside the whole sign-off
+runs of both levels of release 1.2, which extract the layouts again.
 
 .. list-table:: Worst setup and hold slack of the hand-off, in ps
    :header-rows: 1
@@ -194,74 +187,75 @@ of commit d67d592 (TT, the same layout), which extracts the layout again.
    * - levanzo_mvm
      - func and bist
      - SS
-     - 7.9 / 17.2
-     - 7.8 / 17.3
-     - 6.1 / 17.3
-     - 6.1 / 17.3
-     - 6.5 / 19.6
+     - 4.7 / 3.9
+     - 5.0 / 4.0
+     - 5.0 / 3.7
+     - 5.0 / 3.7
+     - 9.5 / 9.8
    * - levanzo_mvm
      - func and bist
      - TT
-     - 105.9 / 14.0
-     - 105.9 / 14.0
-     - 101.2 / 14.0
-     - 101.2 / 14.0
-     - 105.1 / 19.7
+     - 107.8 / 4.8
+     - 107.7 / 4.8
+     - 106.8 / 4.7
+     - 106.8 / 4.7
+     - 106.5 / 6.2
    * - levanzo_mvm
      - func and bist
      - FF
-     - 158.2 / 12.2
-     - 158.3 / 12.2
-     - 154.3 / 12.2
-     - 154.3 / 12.2
-     - 156.4 / 7.1
+     - 163.4 / 6.6
+     - 163.4 / 6.7
+     - 160.8 / 6.6
+     - 160.8 / 6.6
+     - 163.5 / 8.9
    * - levanzo_mvm
      - shift
      - SS
-     - 517.4 / 17.2
-     - 494.6 / 17.3
-     - 494.6 / 17.3
-     - 494.6 / 17.3
-     - 517.7 / 19.6
+     - 513.7 / 3.9
+     - 489.4 / 4.0
+     - 489.4 / 3.7
+     - 489.4 / 3.7
+     - 517.6 / 9.8
    * - levanzo_mvm
      - shift
      - TT
-     - 587.3 / 14.0
-     - 571.8 / 14.0
-     - 571.8 / 14.0
-     - 571.8 / 14.0
-     - 587.3 / 19.7
+     - 584.8 / 4.8
+     - 569.4 / 4.8
+     - 569.4 / 4.7
+     - 569.4 / 4.7
+     - 586.9 / 6.2
    * - levanzo_mvm
      - shift
      - FF
-     - 625.0 / 12.2
-     - 613.5 / 12.2
-     - 613.5 / 12.2
-     - 613.5 / 12.2
-     - 624.9 / 7.1
+     - 622.2 / 6.6
+     - 609.9 / 6.7
+     - 609.9 / 6.6
+     - 609.9 / 6.6
+     - 623.4 / 8.9
 
-OpenSTA does not give the flow's figures within 1 ps: it differs by 0.3 to 4.7 ps in func and
-bist and by up to 22.9 ps at the top in shift. The hand-off files are not the cause, since the
+OpenSTA does not give the flow's figures within 1 ps. It differs by 0.3 to 2.6 ps in func and
+bist and by up to 24.4 ps at the top in shift. The hand-off files are not the cause, since the
 flow's timer reads them exactly. The timers differ in three ways, which the check measures
 endpoint by endpoint:
 
 - The flow's timer times the inputs of a gate that carry one signal as switching together,
-  OpenSTA one at a time. With that set alike, the two agree within 0.15 ps on every worst slack
+  OpenSTA one at a time. With that set alike, the two agree within 0.3 ps on every worst slack
   but the top's shift, their data arrivals from each register within 0.6 ps (1.15 ps on a
-  926 ps carry path at SS), and their capture clock arrivals within 0.4 ps. The flow's way
-  costs it 0 to 4.7 ps of worst slack.
+  926 ps carry path of the partition at SS), and their capture clock arrivals within 0.3 ps.
+  The flow's way costs it 0 to 2.6 ps of worst slack.
 - For an output port's setup, the flow's timer counts the budget from the reference register's
   early clock arrival, less the pessimism of the clock path shared with the launch, and OpenSTA
   from the late arrival, with the sides swapped for hold. At the top's core clock the early and
-  late arrivals at SS are 82 ps apart, so OpenSTA gives output ports up to 73 ps more slack than
-  the flow at SS (41 ps at FF), and the top's shift worst path, the TAP's ``tdo`` output, 22.9 ps
-  more. Sign-off's timer reads it as OpenSTA does (517.7 ps).
+  late arrivals at SS are 87.5 ps apart, so OpenSTA gives output ports up to 79 ps more slack
+  than the flow at SS (39 ps at FF), and the top's shift worst path, the TAP's ``tdo`` output,
+  24.4 ps more. Sign-off, which extracts the layout again, gives 517.6 ps there.
 - On the TAP's half-cycle path from a rising launch to a falling capture, the flow's timer
-  credits 5.6 ps for the shared clock path and OpenSTA 9.8 ps.
+  credits 12.8 ps for the shared clock path at SS, and OpenSTA's required time there is 7.8 ps
+  later (4.8 ps at TT, 3.2 ps at FF).
 
-So the flow's figures are the pessimistic reading of these constraints, and a chip timer that
-takes the reference arrival as OpenSTA does will see more slack at the output ports than the
-flow did, not less.
+So, to within 0.3 ps, the flow's figures are the pessimistic reading of these constraints, and
+a chip timer that takes the reference arrival as OpenSTA does will see more slack at the output
+ports than the flow did, not less.
 
 The kit's clock-gate cells (``ICG*``) carry a condition on their CLK to GCLK fall arc that makes
 OpenSTA disable the rise arc while SE is held at 1, so in the shift mode no rising edge passes a
@@ -295,29 +289,29 @@ The worst difference per port group over SS, TT and FF, view minus netlist, is g
      - bist
    * - levanzo_mvm
      - matrix stream
-     - 0.7
-     - 0.7
-     - 0.7
+     - 6.9 (*)
+     - 6.9 (*)
+     - 6.9 (*)
    * - levanzo_mvm
      - slopes
-     - 0.6
-     - 0.6
-     - 0.6
+     - 0.5
+     - 0.5
+     - 0.5
    * - levanzo_mvm
      - applied commands
-     - 0.6
-     - 0.6
-     - 0.6
+     - 0.5
+     - 0.5
+     - 0.5
    * - levanzo_mvm
      - commands
-     - 2.0
-     - 2.0
-     - 2.0
+     - 3.7 (*)
+     - 3.7 (*)
+     - 3.7 (*)
    * - levanzo_mvm
      - AXI4-Lite
-     - 8.3 (*)
-     - 1.2
-     - 8.3 (*)
+     - 6.7 (*)
+     - 6.7 (*)
+     - 6.7 (*)
    * - levanzo_mvm
      - TAP
      - 0.5
@@ -325,14 +319,14 @@ The worst difference per port group over SS, TT and FF, view minus netlist, is g
      - 0.5
    * - levanzo_mvm
      - scan
-     - 583.1 (*)
+     - 589.1 (*)
      - 1.1
-     - 583.1 (*)
+     - 589.1 (*)
    * - levanzo_mvm
      - resets
-     - 488.4 (*)
-     - 488.4 (*)
-     - 488.4 (*)
+     - 521.8 (*)
+     - 521.8 (*)
+     - 521.8 (*)
    * - mvm_partition
      - control
      - 0.2
@@ -364,20 +358,29 @@ The worst difference per port group over SS, TT and FF, view minus netlist, is g
      - 0.8
      - 0.8
 
-Three differences exceed 2 ps:
+The differences over 2 ps have three causes:
 
 - The scan ends in func and bist, and the resets in every mode, are bounded by
   ``set_max_delay -ignore_clock_latency``, which a timing model cannot hold. The view's arcs
-  include the clock insertion delay instead, so the view gives core_rst_n up to 488 ps and
-  trst_n up to 119 ps more recovery slack than the netlist. The chip must time the reset
+  include the clock insertion delay instead, so the view gives core_rst_n up to 522 ps and
+  trst_n up to 135 ps more recovery slack than the netlist. The chip must time the reset
   release against the bound given under Resets, from the netlist, and not from the view. The
   scan ends keep over 8.8 ns of slack in either.
-- The AXI4-Lite input setup in func and bist is up to 8.3 ps pessimistic in the view
-  (s_axi_wstrb[0], rising). It appears only with scan_en held at 0. The flow's timer times
-  the inputs of a gate that carry one signal as switching together, and the view's model
-  keeps that pessimism on these inputs where the netlist's timing does not; with inputs timed
-  one at a time, as OpenSTA does, the bist view at SS equals the netlist there to 0.01 ps (runs
-  record, OpenSTA against the flow's timer on the hand-off). The error is on the safe side.
+- The AXI4-Lite inputs are up to 6.7 ps pessimistic in the view in every mode, for setup and
+  hold (s_axi_wstrb[0], setup, rising, at SS). The flow's timer times the inputs of a gate that
+  carry one signal as switching together, and the view's model keeps that pessimism on these
+  inputs where the netlist's timing does not. With inputs timed one at a time in both, the
+  shift view at SS and the bist view at TT equal the netlist on s_axi_wstrb and s_axi_wvalid to
+  0.01 ps. The error is on the safe side.
+- The inputs stream_valid (matrix stream setup, up to 6.9 ps) and cmd_ready (commands setup
+  2.6 ps and hold 3.7 ps) read looser in the view than in the netlist, which is optimistic.
+  Their worst paths pass through a full adder's CON to SN arc, from one output pin of
+  ``FAx1`` to the other, which the view writer does not follow. With every ``FAx1`` CON to SN
+  arc disabled, the netlist equals the func view at SS on both ports to 0.01 ps. The chip must
+  add that margin on these two inputs, or time them from the netlist.
+
+The causes and the range allowed for each are listed in ``scripts/view_check.py``, which fails
+on any other difference over 2 ps.
 
 Pins
 ----
@@ -445,18 +448,19 @@ core hold.
      - axi_clk later by at most (ps)
      - axi_clk earlier by at most (ps)
    * - func and bist
-     - 59.5 / 90.0
-     - 77.5 / 109.0
-     - 77.5
-     - 59.5
+     - 117.7 / 50.8
+     - 79.6 / 110.3
+     - 50.8
+     - 110.3
    * - shift
-     - 9,063.3 / 90.0
-     - 9,059.0 / 109.0
-     - 90.0
-     - 109.0
+     - 9,121.4 / 50.8
+     - 9,061.1 / 110.3
+     - 50.8
+     - 110.3
 
-The chip must therefore keep the axi_clk pin within 59.5 ps before and 77.5 ps after the
-core_clk pin, at every corner. Every worst path is between registers of the top. The AXI4-Lite master must
+The chip must therefore keep the axi_clk pin within 110.3 ps before and 50.8 ps after the
+core_clk pin, at every corner. Every worst path lies in the top, and that of the AXI to core
+setup ends at the enable of a clock gate. The AXI4-Lite master must
 launch and capture the s_axi ports on axi_clk in the same phase.
 
 tck has no fixed phase to the core. Its crossings pass two-stage synchronizers, and tdo
@@ -465,7 +469,7 @@ changes on the falling edge of tck. In the shift mode the tester drives all thre
 clock.
 
 The clock trees of both levels are balanced inside the block. The mean clock arrival at the
-registers, from each clock pin, was read in the top's third whole sign-off run:
+registers, from each clock pin, was read in the top's whole sign-off run of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -475,21 +479,21 @@ registers, from each clock pin, was read in the top's third whole sign-off run:
      - TT (ps)
      - FF (ps)
    * - core_clk
-     - 575.2
-     - 416.1
-     - 324.9
+     - 579.6
+     - 412.0
+     - 317.4
    * - axi_clk
-     - 553.6
-     - 395.8
-     - 304.6
+     - 552.9
+     - 396.1
+     - 305.2
    * - tck
-     - 133.2
-     - 93.1
-     - 71.2
+     - 174.7
+     - 122.2
+     - 92.8
 
-Across both levels the core_clk registers lie between 541.0 and 602.0 ps at SS and between 303.4
-and 335.5 ps at FF (``make flat-timing``, read from ``build/flat``, not repeated for these
-notes). The specification's limit on core skew through the hierarchy is 120 ps.
+Across both levels the core_clk registers lie between 555.8 and 606.6 ps at SS and between 301.3
+and 332.0 ps at FF (``make flat-timing``). The specification's limit on core skew through the
+hierarchy is 120 ps.
 
 Resets
 ------
@@ -657,14 +661,14 @@ capture timing or fault coverage.
      - the axi_clk flops of the registers
    * - 129
      - tck
-     - 88
-     - the tck flops of the TAP
+     - 172
+     - the tck flops of the TAP and the BIST controller
    * - 130 to 159
      - core_clk
-     - 354, or 355 for 133, 137, 141, 144, 148, 152, 156 and 159
+     - 355, or 354 for 130 and 145
      - top logic
 
-The chains hold 43,290 of the 43,314 flops. The 24 left out are 12 flops with an asynchronous
+The chains hold 43,394 of the 43,418 flops. The 24 left out are 12 flops with an asynchronous
 reset, in the TAP and the core reset synchronizer, and 12 synchronizer stages.
 
 Memory BIST tests all 80 SRAMs with March C- at the core clock, through the IEEE 1149.1 TAP.
@@ -710,12 +714,15 @@ partition on the final netlists (``make bist-map``, ``make bist-map-gls``).
 Sign-off status
 ---------------
 
-Release 1.1 is commit 7fe87ff. In a clean clone of it, ``make signoff`` built both levels,
-made the hand-off and ran every project check, the hand-off, view and BIST fail-map checks
-among them, and both levels gave SIGNOFF PASS, and ``signoff run --release`` passed at both
-levels on that build (run record, Release 1.1). The final GDS and DEF of both levels are
-byte-identical to those of release 1.0, and ``signoff/pending`` is empty. The top's hold slack
-at FF is +7.1 ps.
+Release 1.1 is commit 7fe87ff. In a clean clone of it, ``make signoff`` built both levels and
+ran every project check, both levels gave SIGNOFF PASS, and ``signoff run --release`` passed at
+both levels on that build (run record, Release 1.1).
+
+Release 1.2 is the top laid out from its sources in this tree, with the partition of release
+1.1, whose final GDS is unchanged. The README names its commit. The whole
+sign-off runs of both levels of release 1.2 gave SIGNOFF PASS, and ``signoff/pending`` is
+empty. In the top's run the worst setup slack is +9.5 ps (SS) and the worst hold slack +6.2 ps
+(TT), with +8.9 ps of hold at FF.
 
 Other points that were not established:
 
@@ -724,11 +731,14 @@ Other points that were not established:
 - The south pin order has not been checked against the neighbours' port lists.
 - The per-level half-load ratio of the top's own cells (in the standard-cell power table)
   exceeds 58%, while the specification's limit, which binds the whole block, is met.
-- The timing views overstate the recovery slack of the resets, as given under Timing views of
-  the modes.
-- OpenSTA reads the hand-off constraints up to 4.7 ps (func) and 22.9 ps (the top's shift)
-  away from the flow's timing, for the three reasons under Constraints; no reading of the
+- The timing views overstate the recovery slack of the resets, and read stream_valid and
+  cmd_ready up to 6.9 ps optimistic, as given under Timing views of the modes.
+- OpenSTA reads the hand-off constraints up to 2.6 ps (func) and 24.4 ps (the top's shift)
+  away from the flow's timing, for the three reasons under Constraints. No reading of the
   constraints in OpenSTA matches the flow's within 1 ps.
-- The sampled DRC has checked 140 of the partition's 154 windows in 109 draws (the 14 left lie
-  mostly under the SRAMs) and 951 of the top's 1,539 in eight, 503 of the 675 that hold the
-  band and channels, each draw without a marker beyond a stock block's classes (run record, DRC coverage by repeated sign-off draws).
+- The sampled DRC has checked 140 of the partition's 154 windows in 109 draws, the 14 left lying
+  mostly under the SRAMs (run record, DRC coverage by repeated sign-off draws). The top of
+  release 1.2 has been checked in six draws of 308 of its 1,539 windows, that of its whole
+  sign-off run and seeds 1 to 5. The first five cover 747 windows, 443 of the 675 in the band
+  and channels (``scripts/drc_windows.py``). No draw found a marker beyond a stock block's
+  classes.
