@@ -2,30 +2,30 @@ name,figure,value
 levanzo_mvm,bench_half_end_ns,60357
 levanzo_mvm,bench_half_latency_cycles,18971
 levanzo_mvm,bench_half_start_ns,46299.5
-levanzo_mvm,bench_idle_end_ns,35786.2
-levanzo_mvm,bench_idle_start_ns,32813.3
+levanzo_mvm,bench_idle_end_ns,35799.6
+levanzo_mvm,bench_idle_start_ns,32827.4
 levanzo_mvm,bench_lanes,14
 levanzo_mvm,bench_latency_cycles,18971
 levanzo_mvm,bench_power_end_ns,65253.6
 levanzo_mvm,bench_power_start_ns,51196.1
 levanzo_mvm,bench_row_groups,37
-levanzo_mvm,cell_area_um2,8861.84
+levanzo_mvm,cell_area_um2,8789.36
 levanzo_mvm,core_area_um2,88702.6
 levanzo_mvm,die_area_um2,151345
 levanzo_mvm,excepted_endpoints,1898
 levanzo_mvm,exceptions,20
-levanzo_mvm,hold_slack_ns,0.007137
+levanzo_mvm,hold_slack_ns,0.006169
 levanzo_mvm,latency_margin_cycles,37
 levanzo_mvm,max_delays_ns,32.2221
 levanzo_mvm,outline_aspect,2.09277
 levanzo_mvm,period_ns,0.7407
-levanzo_mvm,power_mw,515.291
+levanzo_mvm,power_mw,513.839
 levanzo_mvm,row_groups_cover,518
 levanzo_mvm,row_groups_excess,504
-levanzo_mvm,setup_slack_ns,0.006544
-levanzo_mvm,synth_cells,24677
-levanzo_mvm,timed_endpoints,74952
-levanzo_mvm,wire_length_um,905746
+levanzo_mvm,setup_slack_ns,0.009464
+levanzo_mvm,synth_cells,25230
+levanzo_mvm,timed_endpoints,75579
+levanzo_mvm,wire_length_um,894126
 levanzo_mvm_eco,bench_half_end_ns,60357
 levanzo_mvm_eco,bench_half_latency_cycles,18971
 levanzo_mvm_eco,bench_half_start_ns,46299.5
@@ -56,8 +56,8 @@ levanzo_mvm_eco,wire_length_um,912997
 mvm_partition,bench_half_end_ns,60357
 mvm_partition,bench_half_latency_cycles,18971
 mvm_partition,bench_half_start_ns,46299.5
-mvm_partition,bench_idle_end_ns,35786.2
-mvm_partition,bench_idle_start_ns,32813.3
+mvm_partition,bench_idle_end_ns,35799.6
+mvm_partition,bench_idle_start_ns,32827.4
 mvm_partition,bench_lanes,14
 mvm_partition,bench_latency_cycles,18971
 mvm_partition,bench_power_end_ns,65253.6
@@ -70,7 +70,7 @@ mvm_partition,excepted_endpoints,0
 mvm_partition,exceptions,7
 mvm_partition,hold_slack_ns,0.013335
 mvm_partition,period_ns,0.7407
-mvm_partition,power_mw,58.867
+mvm_partition,power_mw,58.8591
 mvm_partition,setup_slack_ns,0.014547
 mvm_partition,synth_cells,26776
 mvm_partition,timed_endpoints,26796
