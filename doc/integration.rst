@@ -739,6 +739,6 @@ Other points that were not established:
 - The sampled DRC has checked 140 of the partition's 154 windows in 109 draws, the 14 left lying
   mostly under the SRAMs (run record, DRC coverage by repeated sign-off draws). The top of
   release 1.2 has been checked in six draws of 308 of its 1,539 windows, that of its whole
-  sign-off run and seeds 1 to 5. The first five cover 747 windows, 443 of the 675 in the band
+  sign-off run and seeds 1 to 5. Together they cover 810 windows, 462 of the 675 in the band
   and channels (``scripts/drc_windows.py``). No draw found a marker beyond a stock block's
   classes.

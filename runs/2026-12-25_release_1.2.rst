@@ -163,19 +163,20 @@ DRC
 
 The whole run's draw and draws with seeds 1 to 5 (``signoff run signoff/levanzo_mvm.toml
 --only drc -j 3 --seed N --out build/drc/levanzo_mvm_seedN``) each passed with no marker beyond
-the stock classes, at 52 to 73 minutes a draw beside the other runs. The windows of the first
-five, read back from their cut layouts::
+the stock classes, at 52 to 73 minutes a draw beside the other runs. The windows of the six,
+read back from their cut layouts::
 
-    python3 scripts/drc_windows.py -j 4 build/signoff/levanzo_mvm build/drc/levanzo_mvm_seed[1-4] \
+    python3 scripts/drc_windows.py -j 6 build/signoff/levanzo_mvm build/drc/levanzo_mvm_seed[1-5] \
         --def build/levanzo_mvm/final/final.def \
-        --block-lef build/mvm_partition/abstract/mvm_partition.lef --csv build/drc/windows_top.csv
+        --block-lef build/mvm_partition/abstract/mvm_partition.lef --csv build/drc/windows_top6.csv
 
-    levanzo_mvm: 5 runs, 747 of 1539 windows checked (48.5%)
-      wholly over a mvm_partition: 304 of 864
-      partly over a mvm_partition: 169 of 368
-      clear of every mvm_partition: 274 of 307
-      band and channels, partly or wholly clear: 443 of 675 (65.6%)
+    levanzo_mvm: 6 runs, 810 of 1539 windows checked (52.6%)
+      wholly over a mvm_partition: 348 of 864
+      partly over a mvm_partition: 181 of 368
+      clear of every mvm_partition: 281 of 307
+      band and channels, partly or wholly clear: 462 of 675 (68.4%)
 
+The first five alone covered 747 windows (443 in the band and channels).
 Release 1.1's layout had 951 windows after eight draws, so the new top is checked less widely.
 The partition's layout is unchanged, and its 109 draws (140 of 154 windows) stand.
 

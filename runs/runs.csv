@@ -58,4 +58,4 @@ date,design,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizati
 2026-12-25,levanzo_mvm,release 1.2: the top laid out from sources with SAT_COMMANDS and BIST_STATUS in tck registers,route,-17.4,-88.9,3.1,0,0,8720,31.7,route stage before the timing ECO rounds
 2026-12-25,levanzo_mvm,release 1.2: the top laid out from sources with SAT_COMMANDS and BIST_STATUS in tck registers,final,5.1,0.0,3.4,0,0,8860,32.2,flow's final timing; sign-off --only slack SS +9.5 ps setup and FF +6.2 ps hold
 2026-12-25,levanzo_mvm,release 1.2: make signoff from an empty build folder on the sources of 38d63e1,signoff,9.5,0.0,6.2,0,0,8789,,SIGNOFF PASS 29 at the top and 28 at the partition; view check failed on two causes then given ranges and passed; --release PASS 30 and 29
-2026-12-25,levanzo_mvm,release 1.2: DRC draws of the new top (whole run and seeds 1 to 5),drc,,,,,0,,,all PASS; first five cover 747 of 1539 windows and 443 of 675 in the band and channels
+2026-12-25,levanzo_mvm,release 1.2: DRC draws of the new top (whole run and seeds 1 to 5),drc,,,,,0,,,all PASS; together 810 of 1539 windows and 462 of 675 in the band and channels

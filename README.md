@@ -44,7 +44,7 @@ signoff/levanzo_mvm_eco.toml) stay in the tree but are no longer built, and run 
 012ca36 (runs/2026-12-24_release_1.2_eco.rst). That change ended with port skew 40.6 ps against
 37.0 ps. The top laid out from its sources reads 29.4 ps.
 
-Open: DRC has checked 747 of the new top's 1,539 windows, the views are up to 6.9 ps optimistic
+Open: DRC has checked 810 of the new top's 1,539 windows, the views are up to 6.9 ps optimistic
 on two inputs, OpenSTA reads the hand-off up to 24.4 ps away from the flow's timing, and CI's
 time without the engineering change's lane is not yet measured (Known weaknesses). The
 integration notes for the chip team are in doc/integration.rst.
@@ -67,7 +67,7 @@ integration notes for the chip team are in doc/integration.rst.
 | Idle and half-load standard-cell power | at most 15% and 58% of full load | 3.2% and 53.4% (251.8 mW full) | `make check-power` |
 | Static drop, sign-off, full load | 2.0% at the top | partition 0.19%, top 1.75% VDD and 1.87% VSS | sign-off ir |
 | Static drop at 1.25 x full load | 3% in all (0.5% partition, 2.5% top) | partition 0.37%, top 1.87% (own table) | `make check-ir` |
-| DRC | no marker beyond a stock block's classes | 0 on every draw. Partition: 109 draws of its unchanged layout cover 140 of 154 windows (90.9%). Top: six draws of the new layout (the whole run's and seeds 1 to 5), five of them read for their windows: 747 of 1,539 (48.5%), 443 of the 675 in the band and channels (65.6%) | sign-off drc, runs/2026-12-24_drc_coverage.rst, runs/2026-12-25_release_1.2.rst |
+| DRC | no marker beyond a stock block's classes | 0 on every draw. Partition: 109 draws of its unchanged layout cover 140 of 154 windows (90.9%). Top: six draws of the new layout (the whole run's and seeds 1 to 5) cover 810 of 1,539 windows (52.6%), 462 of the 675 in the band and channels (68.4%) | sign-off drc, runs/2026-12-24_drc_coverage.rst, runs/2026-12-25_release_1.2.rst |
 | Scan chains | at most 500 flops, one clock each | 16 of 255 a partition, 160 at the top, longest 355 | `make scan-shift` |
 | Scan capture | every clock gate transparent in capture | 43,394 flops, 0 mismatches, 100 of 100 gates exercised | `make scan-capture` |
 | Memory BIST through the TAP | every macro, final netlist | 80 of 80 pass; a stuck bit in each of the 80 SRAMs sets its own fail bit alone (RTL), one SRAM a partition on the netlists | `make gls-bist`, `make bist-map`, `make bist-map-gls` |
@@ -185,8 +185,8 @@ committed files.
 - The partition's 0.608 um M6 pins keep pdngen's 288 nm V5 cuts, so V5.M6.AUX.2 (a V5 as wide
   as its M6) marks about 15,000 places a draw against 4,850 with the kit's pins. Stock blocks
   break the rule too, and sign-off does not judge it.
-- The sampled DRC has seen 140 of the partition's 154 windows in 109 draws (90.9%), and 747 of
-  the new top's 1,539 in the five draws read so far (443 of the 675 in the band and channels).
+- The sampled DRC has seen 140 of the partition's 154 windows in 109 draws (90.9%), and 810 of
+  the new top's 1,539 in six draws (462 of the 675 in the band and channels).
   Release 1.1's top had 951 in eight draws. The draw favours windows with more signal wires, so
   those over the SRAMs are rarely drawn: the 14 partition windows never drawn each lie 87% or
   more under an SRAM (runs/2026-12-24_drc_coverage.rst, runs/2026-12-25_release_1.2.rst).
